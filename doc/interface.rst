@@ -1,0 +1,174 @@
+=====================
+Abelia-SC interface
+=====================
+
+This is what is seen at the ports of ``abelia_sc`` and ``road_tile``, cycle by
+cycle, and what happens wherever two requests meet on one resource. Word formats,
+configuration registers and the algorithm are in *Abelia-SC specification*,
+sections Words, Configuration registers and Algorithm.
+
+Top ports
+=========
+
+=================== ===== ====== ===================================================
+Port                Width Dir    Meaning
+=================== ===== ====== ===================================================
+``clk``             1     in     1.125 GHz functional clock, 100 MHz in scan shift
+``rst_n``           1     in     synchronous reset, active low
+``cl_data``         256   in     four cluster words, word 0 in bits [63:0]
+``cl_valid``        1     in     ``cl_data`` holds a beat
+``cl_ready``        1     out    the block takes the beat in this cycle (registered)
+``sc_data``         64    out    one supercluster word
+``sc_valid``        1     out    ``sc_data`` holds a word (registered)
+``sc_ready``        1     in     the sorter takes the word in this cycle
+``scan_en``         1     in     scan shift enable, also the clock gates' test enable
+``scan_in``         40    in     chain inputs; 0 to 31 tile pairs, 32 to 39 the top
+``scan_out``        40    out    chain outputs
+=================== ===== ====== ===================================================
+
+Both streams are valid/ready: a transfer happens in a cycle where valid and
+ready are both high at the rising edge. ``cl_ready`` does not depend on
+``cl_valid`` in the same cycle. Once ``sc_valid`` is high it stays high, with
+``sc_data`` unchanged, until the word is taken. The sender of ``cl_data`` may
+drop ``cl_valid`` or change the beat while ``cl_ready`` is low.
+
+Input stream
+------------
+
+``cl_ready`` is low in these cases, and high otherwise:
+
+* in reset, and until every register behind the port has left reset;
+* while the two-entry skid buffer is full;
+* while a configuration word waits (see Requests that meet);
+* from the cycle after a beat with an end-of-event word is accepted, for as long
+  as both SRAM halves hold events whose end-of-event word has been accepted.
+
+Output stream
+-------------
+
+Words leave in event order, and within an event in rank order. ``sc_valid`` is
+low in reset and until every register behind the port has left reset.
+``sc_ready`` may stay low for any time, and no word is lost.
+
+Tile ports
+==========
+
+``road_tile`` has ``LANES = 8`` lanes. Lane ``l`` carries strip ``l``.
+
+=================== ===== ====== ===================================================
+Port                Width Dir    Meaning
+=================== ===== ====== ===================================================
+``clk``             1     in     clock
+``rst_n``           1     in     synchronous reset, active low, registered once more
+                                 inside
+``scan_en``         1     in     scan shift enable
+``scan_in``         4     in     chain inputs
+``scan_out``        4     out    chain outputs
+``sat_in_kind``     2     in     0 idle, 1 seed beat, 2 satellite beat
+``sat_in_first``    1     in     first satellite beat of an event
+``sat_in_last``     1     in     last satellite beat of an event
+``sat_in_valid``    8     in     lane holds a cluster
+``sat_in_seed``     8     in     lane's cluster is a picked seed
+``sat_in_claim``    8     in     lane's cluster is claimed by an earlier tile
+``sat_in_data``     280   in     lane payload, or seed payload on a seed beat
+``res_in_valid``    1     in     result slot holds a result
+``res_in_data``     83    in     result record
+``sat_out_*``              out    the same fields as ``sat_in_*``, three cycles later
+``res_out_*``              out    the same fields as ``res_in_*``, two cycles later,
+                                  or this tile's result
+=================== ===== ====== ===================================================
+
+Satellite beat payload, lane ``l`` at bits ``[35 l + 34 : 35 l]`` of
+``sat_in_data``:
+
+====== ========
+Bits   Field
+====== ========
+13:0   ``et``
+25:14  ``phi``
+34:26  ``eta``
+====== ========
+
+Seed beat payload in ``sat_in_data`` (the lane flags are zero):
+
+======== ====================================================
+Bits     Field
+======== ====================================================
+13:0     seed ``et``
+25:14    seed ``phi``
+34:26    seed ``eta``
+37:35    seed ``strip``
+41:38    rank
+50:42    eta half-window
+178:51   road row: distance ``d`` near at ``[58 + 16 d : 51 + 16 d]``,
+         far at ``[66 + 16 d : 59 + 16 d]``
+279:179  zero
+======== ====================================================
+
+Result record ``res_in_data``:
+
+====== ========================================
+Bits   Field
+====== ========================================
+21:0   ``E`` of the winning sign, seed included
+53:22  ``W`` of the winning sign, signed
+65:54  seed ``phi``
+74:66  seed ``eta``
+77:75  seed ``strip``
+78     sign, 1 when the negative road won
+82:79  rank
+====== ========================================
+
+A tile's ``sat_out`` equals its ``sat_in`` three cycles earlier, with two
+changes: a lane's ``claim`` bit is set where this tile claims it, and the seed
+beat that the tile takes leaves as an idle beat. The tile's result appears on
+``res_out`` a fixed number of cycles, the same in every tile, after the beat
+with ``last = 1`` entered ``sat_in``.
+
+Requests that meet
+==================
+
+=============================================== ==============================================
+Case                                            Outcome
+=============================================== ==============================================
+Write of event N+1 while event N is read        Different halves: no conflict. The writer takes
+                                                a half only after the stream of its previous
+                                                event has tagged its last beat.
+Same SRAM address read and written in a cycle   Never happens: a half is either written or read.
+                                                The SRAM model returns X if it did.
+Two words of one beat in one strip              The earlier word in word order is written; each
+                                                later one is dropped and sets ``dropped``.
+A 33rd cluster in a strip                       Dropped, and sets ``dropped``. Later clusters of
+                                                other strips are kept.
+End-of-event word and configuration word in     Words ahead of the configuration word, the end
+one beat                                        marker among them, are handled at once. The
+                                                configuration word waits.
+Configuration word during traffic               Waits, holding ``cl_ready`` low, until every
+                                                earlier event's last seed beat has been loaded
+                                                into the top's output register. Later events
+                                                use the new value; earlier ones never see it.
+Two configuration words to one address          Written in stream order; the later one holds.
+Configuration word with an unlisted address     Ignored.
+Equal E_T heads at a pick                       The lower strip wins.
+Satellite inside two tiles' roads               The lower rank claims it.
+Satellite inside both roads of one tile         Counts in both signs' sums.
+``E+ = E-``                                     Positive sign.
+``sc_ready`` stall                              Output buffer fills, then pick phases stop, then
+                                                the SRAM halves fill, then ``cl_ready`` drops.
+                                                No word is lost or reordered.
+Reset in mid-traffic                            Every event in flight and every buffered word is
+                                                lost. Configuration returns to reset values.
+                                                The first beat offered in the cycle after
+                                                ``cl_ready`` rises again is taken.
+=============================================== ==============================================
+
+Reset
+=====
+
+A reset of any length clears all state of the block except the SRAM contents,
+in every flop on the same clock edge. The port register samples ``rst_n`` at
+every edge. If ``rst_n`` is low at edge ``t``, ``cl_ready`` and ``sc_valid`` are
+low after edge ``t + 1``, and every other flop is in reset after edge ``t + 3``.
+If ``rst_n`` is high at edge ``t'`` and after, the local reset registers release
+after edge ``t' + 2``, every flop runs from edge ``t' + 3``, and ``cl_ready``
+can be high after edge ``t' + 3``. A beat offered in that first cycle is taken.

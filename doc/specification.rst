@@ -1,0 +1,428 @@
+==========================
+Abelia-SC specification
+==========================
+
+Abelia-SC builds electron superclusters for one endcap sector of the calorimeter
+trigger. Each event brings up to 256 clusters in eight r/z strips. The top level,
+``abelia_sc``, writes the strips into eight SRAMs, picks up to sixteen seeds and
+streams every cluster through a chain of sixteen road tiles. Each tile,
+``road_tile``, holds one seed, claims the satellites that fall inside its road and
+sums their energy and energy-weighted phi offset. The top divides the two sums and
+sends one supercluster word for each seed.
+
+The block is built on ASAP7 at 1.125 GHz (period 888.8 ps) in two levels: the tile,
+hardened once and placed sixteen times, and the top. There is one clock domain.
+The ports, registers and handshakes are tabulated in the interface description
+(*Abelia-SC interface*). This document covers function, timing, floorplan and
+clocking, and derives the main sizes and margins.
+
+Operation
+=========
+
+An event arrives as a stream of cluster words followed by an end-of-event word.
+The clustering partition sends four words a cycle, each from a different strip,
+and sorts the clusters of each strip by E_T. Configuration words arrive in the
+same stream.
+
+The event's clusters are written into one half of each strip's SRAM. While the
+next event fills the other half, the picker merges the eight strip lists from
+their heads and takes the sixteen largest clusters above the seed threshold.
+Seed ``p`` is loaded into tile ``p``. Then 32 satellite beats follow, beat ``k``
+carrying entry ``k`` of every strip in lane ``s = strip``. Each tile tests the
+eight lanes against its road. The first tile, in rank order, whose road holds an
+unclaimed satellite claims it, and the claim travels on with the cluster. When
+the last beat has passed, each tile adds the seed's own energy, chooses the
+charge sign with more energy and passes its sums down the result chain. The top
+divides, rounds and writes one word per seed to the output.
+
+Words
+=====
+
+Cluster input word
+------------------
+
+Every 64-bit word of the input beat has a kind in bits [39:38].
+
+====== ============== ==============================================
+Bits   Field          Meaning
+====== ============== ==============================================
+13:0   ``et``         transverse energy, 0.25 GeV LSB, unsigned
+25:14  ``phi``        sector phi, unsigned, 0 to 4095
+34:26  ``eta``        eta, unsigned, 0 to 511
+37:35  ``strip``      r/z strip, 0 to 7
+39:38  ``kind``       0 idle, 1 cluster, 2 end of event, 3 configuration
+63:40  ``flags``      carried by the clustering partition, not used here
+====== ============== ==============================================
+
+An end-of-event word carries the event tag in bits [7:0]. A configuration word
+carries a register address in bits [23:16] and data in bits [15:0]. Other bits
+of these two kinds are ignored. Idle words are skipped.
+
+Beat ``cl_data[255:0]`` holds word 0 in bits [63:0] up to word 3 in bits
+[255:192]. A beat is handled in word order, word 0 first.
+
+Supercluster output word
+------------------------
+
+====== ============== ==============================================
+Bits   Field          Meaning
+====== ============== ==============================================
+21:0   ``energy``     summed E_T of the winning sign, seed included
+33:22  ``phi``        energy-weighted phi, clamped to 0 to 4095
+42:34  ``eta``        seed eta
+45:43  ``strip``      seed strip
+46     ``sign``       0 positive road won, 1 negative road won
+50:47  ``rank``       seed rank, 0 to 15
+51     ``empty``      the event had no seed
+52     ``dropped``    the event lost clusters (strip overflow or collision)
+53     ``last``       last word of the event
+61:54  ``tag``        the event tag from its end-of-event word
+63:62  zero
+====== ============== ==============================================
+
+An event with ``n`` seeds gives ``n`` words in rank order, the last with
+``last = 1``. An event with no seed gives one word with ``empty = 1`` and
+``last = 1``, and every field but ``dropped`` and ``tag`` zero. ``dropped`` and
+``tag`` are the same on every word of an event.
+
+Configuration registers
+=======================
+
+A configuration word writes the register at its address. An address that is not
+listed is ignored. There is no read-back. Reset loads the defaults.
+
+=============== ======================= ===== ============================
+Address         Register                Bits  Reset value
+=============== ======================= ===== ============================
+0x00            seed threshold          14    20 (5 GeV)
+0x01 to 0x07    bin edge 1 to 7         14    40, 60, 80, 120, 160, 240, 400
+0x08            eta half-window         9     12
+0x40 to 0x7F    road table entry        16    see below
+=============== ======================= ===== ============================
+
+Road table entry ``0x40 + 8 b + d`` belongs to seed-energy bin ``b`` and strip
+distance ``d``. Its data bits [7:0] hold the near bound and bits [15:8] the far
+bound, both in sector-phi units. The reset table opens with strip distance and
+narrows with seed energy::
+
+    near(b, d) = 8 + 4 d - b
+    far(b, d)  = 16 + 16 d - 2 b
+
+For example bin 0 at distance 7 has near 36 and far 128, and bin 7 at distance 0
+has near 1 and far 2.
+
+Algorithm
+=========
+
+The reference model in ``model/`` implements this section, and the testbench's
+expected words come from it.
+
+1. **Strip lists.** Each cluster word goes to the list of its strip, in arrival
+   order. A strip holds at most 32 clusters per event. A 33rd cluster is dropped,
+   and so is a word whose strip already received a word earlier in the same
+   beat. A drop sets the event's ``dropped`` flag.
+
+2. **Seeds.** The picker merges the eight lists from their heads. At each step it
+   takes the head with the largest E_T, the lower strip on a tie, and moves that
+   strip's head to its next entry. It stops after sixteen picks, when the largest
+   head is not above the seed threshold (``et > threshold`` is needed), or when
+   every list is empty. Pick ``p`` is seed rank ``p``. Because the merge works on
+   the lists as stored, an unsorted strip still has one defined answer: the
+   picker may then stop on a small head even though a larger cluster lies
+   deeper in that list. The seed's energy bin is the number of bin edges that its
+   E_T reaches (``et >= edge``), 0 to 7, counted edge by edge, so unordered
+   edges are allowed.
+
+3. **Roads.** For a satellite in strip ``s`` and a seed in strip ``s0``, the strip
+   distance is ``d = |s - s0|`` and ``dphi = phi - phi0`` as a 13-bit signed
+   number. With ``near`` and ``far`` from the seed's bin and ``d``, the positive
+   road holds ``-near <= dphi <= far`` and the negative road holds
+   ``-far <= dphi <= near``. Both also need ``|eta - eta0| <= window``.
+
+4. **Claims.** Every picked seed is marked in the stream and is never claimed.
+   Every other cluster passes the tiles in rank order. The first tile that holds
+   a seed and whose positive or negative road holds the cluster claims it. A
+   claimed cluster is not claimed again.
+
+5. **Sums.** For each sign, the tile adds the E_T of every satellite that it
+   claimed and that lies inside that sign's road to ``E`` (22 bits), and
+   ``E_T * clip(dphi, -256, 255)`` to ``W`` (32 bits, signed). A satellite inside
+   both roads counts in both. After the event the seed's E_T is added to both
+   ``E``. The positive sign wins when ``E+ >= E-``.
+
+6. **Result.** ``phi = clamp(phi0 + round(W / E), 0, 4095)``, where ``round``
+   goes to the nearest integer and ties go away from zero. ``E`` is at least the
+   seed's E_T, which is above the threshold, so it is never zero, and
+   ``|W / E| <= 256``. In integers: ``q = (2 |W| + E) div (2 E)``, with the sign
+   of ``W``.
+
+Worked example
+--------------
+
+Take reset configuration and one event with a seed of E_T 400 (100 GeV, bin 7)
+in strip 2 at phi 1000, eta 100, and two satellites:
+
+* strip 3, phi 1020, eta 105, E_T 40. Distance 1, so near = 8 + 4 - 7 = 5 and
+  far = 16 + 16 - 14 = 18. ``dphi = 20`` lies outside both roads (far is 18), so
+  it is not claimed.
+* strip 4, phi 990, eta 95, E_T 80. Distance 2, near = 9 and far = 34.
+  ``dphi = -10``: the positive road needs ``dphi >= -9`` and fails, the negative
+  road needs ``dphi >= -34`` and holds. The satellite is claimed, and adds 80 to
+  ``E-`` and ``80 * -10 = -800`` to ``W-``.
+
+After the event ``E+ = 400`` and ``E- = 480``, so the negative sign wins. The
+word carries energy 480 and ``phi = 1000 + round(-800 / 480) = 1000 - 2 = 998``
+(``-1.67`` rounds to ``-2``), with ``sign = 1``.
+
+The first satellite is also a seed candidate. With the threshold at 20 it is
+picked as rank 1, marked as a seed, and gives a second word of its own.
+
+Event timing
+============
+
+Slots
+-----
+
+An event owns a 48-cycle slot of the SRAM read ports: 16 pick cycles and then 32
+stream cycles, one satellite beat a cycle. This is the ``256 / LANES + 16`` of
+the requirements at eight lanes. Slots follow each other without gaps while
+events are ready and the output buffer has room, so the core accepts one event
+every 48 cycles.
+
+The input carries four words a cycle, so an event of ``n`` clusters needs
+``ceil((n + 1) / 4)`` cycles at the port, 65 for a full event of 256. Full events
+are therefore bound by the input at 65 cycles, inside the 84-cycle spacing at
+which the chip's time slices deliver them, while the core's slot stays 48
+cycles. The 48-cycle rate is seen at the output for events of up to 176 clusters
+sent back to back, and for full events that have queued behind an ``sc_ready``
+stall.
+
+SRAM halves
+-----------
+
+Address bit 5 of each strip SRAM selects a half, and each half holds one event.
+An event takes the free half at its first word and gives it back when the last
+beat of its stream has been read and tagged. The stream keeps its own copy of
+the half's counts, so the writer may reset them as soon as the half is back.
+The first two entries of each strip are also captured into a head bank as they
+are written, one bank per half, so the next event's first words never replace
+the heads of an event that is still being picked.
+
+Picking
+-------
+
+The picker compares only registers: the head and the second entry of each
+strip. After a pick, the chosen strip's second entry moves up to the head, and
+the SRAM read that the pick issues (entry ``i + 2``) refills the second entry
+one pick ahead. The SRAM output only loads a register. The picked entries are
+marked in a picked mask, one bit per entry and half.
+
+Stream
+------
+
+Beat ``k`` of the stream reads entry ``k`` of every strip and tags each lane
+with valid (``k`` below the strip's count), seed (the picked mask) and claimed
+(0). The stream always has 32 beats when the event has at least one seed; the
+first beat has ``first = 1`` and beat 31 has ``last = 1``. An event without a
+seed sends nothing down the chain.
+
+Seed beats and satellite beats leave the top through one output register. Both
+take three cycles from their slot cycle to that register (pick or read, tag or
+row select, output register), so the event's seed beats occupy the chain in the
+16 cycles directly ahead of its first satellite beat and never meet a satellite
+beat. Slot cycles after the last seed, up to 16, leave idle beats.
+
+A seed beat carries the seed's fields, its rank, the eta half-window and the
+road row of its bin: near and far for strip distances 0 to 7.
+
+Tiles
+-----
+
+A tile passes every beat on in exactly three cycles: input port register,
+road-test register and output port register. A tile that holds no seed takes
+the first seed beat that it sees, and passes an idle beat in its place. Since
+the top sends seeds in rank order, seed ``p`` lands in tile ``p``. The seed
+register loads from the input port register, so the beat right behind the seed
+is already tested against it. At tile 15 the rank-15 seed arrives one cycle
+before satellite beat 0. When the beat with ``last = 1`` passes, the tile's
+result stage copies the seed's fields and the tile is free for the next seed.
+
+The accumulate loop sits beside the chain::
+
+    acc <= (first ? 0 : acc) + (claimed ? sum : 0)
+
+with four such loops per tile (energy and weighted sum for each sign), after a
+product stage and an adder-tree stage. The accumulators run only during an
+event.
+
+Result chain
+------------
+
+The result chain runs beside the satellite chain with two register stages per
+tile. Each tile inserts its result exactly ``D`` cycles after the last beat
+entered its input port register, with ``D`` the same in every tile. Tile ``k``
+finishes three cycles after tile ``k - 1`` and the chain moves two cycles per
+tile, so tile ``k`` inserts into the slot just behind tile ``k - 1``'s result,
+which is always empty. The results of an event leave tile 15 one a cycle, in
+rank order. A tile with no seed inserts nothing.
+
+Configuration during traffic
+----------------------------
+
+The seed threshold, bin edges, eta window and road table are read while seeds
+are picked and their seed beats are formed. A configuration word therefore
+waits at the input, holding ``cl_ready`` low, until every earlier event's last
+seed beat has been loaded into the top's output register. The words before it
+in its beat, an end-of-event word among them, are handled at once, so a beat
+such as ``[cluster, end, configuration, idle]`` cannot deadlock. The words after
+it wait with it.
+
+Input admission
+---------------
+
+After the input accepts a beat that holds an end-of-event word, ``cl_ready``
+goes low from the next cycle for as long as both SRAM halves hold events whose
+end-of-event word has been accepted. Without this, short events would sit in the
+skid buffer behind two full halves, and the third would leave well after 180
+cycles (three three-cluster events in cycles 0, 1 and 2 gave 218).
+
+Output buffer and back-pressure
+-------------------------------
+
+The output buffer holds 48 words. Before a pick phase starts, event control
+reserves sixteen entries and waits while they are not free. Entries that the
+event does not use are returned when its pick phase ends. The chain never
+stalls, so a stalled ``sc_ready`` first stops new pick phases, then fills the
+SRAM halves, then lowers ``cl_ready``, and no result is lost.
+
+Latency
+-------
+
+Latency runs from the cycle in which the end-of-event word is accepted to the
+cycle in which the event's last supercluster word is accepted, with ``sc_ready``
+high. It must not exceed 180 cycles.
+
+====================================================== ======
+Step                                                   Cycles
+====================================================== ======
+wait for the previous event's slot (worst case)         47
+event ready after its end-of-event word                  3
+pick phase                                              16
+stream, read and tag latency, last beat leaves the top  35
+sixteen tiles at three cycles                           48
+product, tree, accumulate, sign choice, result chain     7
+collector register, divider (11 stages), rounding       13
+output buffer write and read, output register            2
+total                                                  171
+====================================================== ======
+
+A four-cycle hop would add 16 cycles and break the allotment, so the hop stays
+at three. With ``L`` lanes the total is about ``2 ceil(256 / L) + 107``: 181 at
+seven lanes and 193 at six. ``LANES`` therefore stays at 8.
+
+Results leave the chain about 105 cycles after their pick phase starts, so at
+one event every 48 cycles three events are in flight, which the 48-entry output
+buffer covers.
+
+Reset
+=====
+
+``rst_n`` is synchronous and active low. It is registered at the top's port and
+reaches each tile through a registered tree, and each tile registers it once
+more. Every flop, top and tiles alike, takes its reset from three register
+stages, so the whole block enters and leaves reset on the same clock edge. A
+reset of any length, one cycle included, clears every event in flight, the
+SRAM half ownership, the output buffer and the configuration, which returns to
+its reset values. SRAM contents are not cleared and are never read before they
+are written. ``cl_ready`` and ``sc_valid`` are low from the edge at which the
+port register first holds reset until every register behind them has left
+reset, so no port accepts a transfer while the logic behind it is in reset.
+
+Scan and clock gating
+=====================
+
+Every flop is replaced by a scan flop. The tile has four chains. The top joins
+the chains of neighbouring tiles in pairs (tiles 0 and 1, 2 and 3 and so on) as
+its chains 0 to 31 and stitches its own flops into chains 32 to 39, so no chain
+is longer than about 1,500 flops. In shift mode ``scan_en`` is high and the
+clock runs at 100 MHz.
+
+Clock gates sit behind the ``clock_gate`` wrapper, whose test enable is
+``scan_en``. Lane payload registers are gated by beat valid, seed and result
+registers by their load, accumulators by event activity, and configuration
+registers and output buffer entries by their write. A synchronous reset needs a
+clock edge, so every gate's enable includes the local reset. The valid, first,
+last and claimed flags stay on the free-running clock, because a gated valid
+bit would repeat the last beat through idle cycles.
+
+Floorplan
+=========
+
+Tile
+----
+
+The tile is about 44 x 111 um at 58% utilization, aspect 1:2.5, with the long
+edges west and east, routed on M1 to M5. The final size follows from the first
+placed cell area. ``sat_in_*`` and ``res_in_*`` are spread along the west edge in
+lane order and ``sat_out_*`` and ``res_out_*`` mirror them on the east edge.
+``clk``, ``rst_n`` and scan sit on the north edge, with ``clk`` at its middle.
+Each lane's logic lies as a horizontal band between its pins. The tile's M5
+straps are its power pins.
+
+Top
+---
+
+The top holds two rows of eight tiles on a die of about 480 x 240 um. The south
+row holds tiles 0 to 7 in R0, so the chain runs west to east, and the north row
+holds tiles 8 to 15 in R180, so it runs back east to west. Both rows face their
+clock pins into the central channel. Every channel between tiles is 10 um wide
+(12 at most), and tile 7 reaches tile 8 through a margin at the east edge. A
+column at the west edge holds the top's logic: the cluster pins on the south
+edge at its foot, the input stage and the SRAM column with pins facing the
+logic, the picker and streamer beside tile 0, and the collector, divider and
+output buffer beside tile 15, with the supercluster pins on the north edge.
+
+Top signals use M1 to M7. M8 and M9 carry the power mesh, which drops through
+stacked vias onto the tiles' M5 straps at least every 20 um. The SRAM column has
+straps of its own on M5 and M6 with landings 10 um apart or less, because each
+SRAM draws 3 mW in 234 um2, about seven times a tile's current density.
+
+Clocking
+========
+
+The clock pin sits on the south edge under the middle of the rows. The trunk
+runs north up the channel between tiles 3 and 4 to the middle of the central
+channel on M6 and M7, and branches as a balanced tree to the sixteen tile clock
+pins, the SRAMs and the top's flops. The SRAM clock pins hang on the register
+tree, not on a macro tree of their own.
+
+Budgets
+=======
+
+=========================== ============= ==============================================
+Budget                      Limit         Split
+=========================== ============= ==============================================
+clock insertion, any flop   595 ps        top to tile pin about 300 ps, inside the tile
+                                          about 200 ps, 25 ps for the port's driving
+                                          cell and 70 ps of spread
+skew over all flops         100 ps        tile 40 ps, top 50 ps; port registers of
+                                          neighbouring tiles within 20 ps
+static IR drop per rail     2.5% of 0.7 V top 1.7% to the tile pins, tile 0.8% from the
+                                          landing points, 3 mW per SRAM
+SLVT cells                  32%           per partition; flops and clock buffers LVT or RVT
+cells                       tile 23,000,  the top's named flops alone are about 8,000
+                            top 17,000
+=========================== ============= ==============================================
+
+Port budgets count from the mean clock arrival at the registers: 400 ps of
+outside delay on the cluster inputs and 355 ps on the supercluster outputs. Every
+port is registered next to its pin. The hop between tiles leaves one tile's
+output port register and reaches the next tile's input port register across a
+10 um channel, so each tile port gets half the period as outside delay.
+
+Hold on the hop is the tight case at FF: 20 ps of skew between neighbouring port
+registers against a clock-to-output of about 40 ps leaves room without hold
+buffers on the chain's bits.
+
+The SRAM views are typical-only and carry a 10% derate, so figures that rest on
+them are estimates.

@@ -1,0 +1,23 @@
+# Road tile: the specification's limits for the hardened partition.
+kind = "block"
+kit = "asap7"
+cells = 46000
+
+[limits]
+ir_drop_pct = 0.8
+
+[routing]
+top_layer = "M5"
+top_supply_layer = "M5"
+
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 0.8888
+uncertainty_ns = [0.008, 0.027]
+
+[[timing.clock]]
+name = "clk"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.027]
