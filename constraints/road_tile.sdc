@@ -1,0 +1,69 @@
+# Road tile, times in ps and loads in fF
+
+# Mode
+# Sign-off names the mode. The flow leaves it unset and times the functional
+# clock with scan_en free, so that shift paths get hold repair too.
+set mode flow
+if {[info exists ::env(SIGNOFF_MODE)]} {
+    set mode $::env(SIGNOFF_MODE)
+}
+if {[info exists SIGNOFF_MODE]} {
+    set mode $SIGNOFF_MODE
+}
+
+# Clock
+if {$mode eq "shift"} {
+    set period 10000.0
+} else {
+    set period 888.8
+}
+create_clock -name clk -period $period [get_ports clk]
+set_clock_uncertainty -setup 27 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# Scan enable
+# Held low in functional mode, so that only the functional data paths are timed.
+if {$mode eq "func"} {
+    set_case_analysis 0 [get_ports scan_en]
+}
+# Held high in shift mode, so that only the chains are timed at the shift clock.
+if {$mode eq "shift"} {
+    set_case_analysis 1 [get_ports scan_en]
+}
+
+# Derates
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# Drivers and loads
+# The tile's views are written without the driving cell, which the timing
+# model would otherwise count into every arc.
+if {![info exists ::env(NO_DRIVING_CELL)]} {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
+set_load 4 [all_outputs]
+
+# Port budgets
+# Every port faces a neighbour's port register across a channel, so each side
+# of the hop gets half the period.
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+set half [expr {$period / 2}]
+
+# Satellite and result chains
+set chain_inputs [get_ports {sat_in_* res_in_*}]
+set chain_outputs [get_ports {sat_out_* res_out_*}]
+set_input_delay {*}$outside -max $half $chain_inputs
+set_input_delay {*}$outside -min 0 $chain_inputs
+set_output_delay {*}$outside -max $half $chain_outputs
+set_output_delay {*}$outside -min 0 $chain_outputs
+
+# Reset and scan
+set control_inputs [get_ports {rst_n scan_en scan_in*}]
+set control_outputs [get_ports {scan_out*}]
+set_input_delay {*}$outside -max $half $control_inputs
+set_input_delay {*}$outside -min 0 $control_inputs
+set_output_delay {*}$outside -max $half $control_outputs
+set_output_delay {*}$outside -min 0 $control_outputs

@@ -1,0 +1,80 @@
+# Road tile: synthesis, floorplan and placement, views and equivalence
+#
+# Needs tools/tools.mk and flow/scripts/asap7.mk included first.
+
+TILE_RTL = $(sort $(wildcard rtl/tile/*.v)) rtl/common/clock_gate.v
+TILE_SDC = constraints/road_tile.sdc
+TILE_BUILD = build/road_tile
+TILE_THREADS ?= 8
+
+TILE_SYNTH = $(TILE_BUILD)/synth
+TILE_NETLIST = $(TILE_SYNTH)/road_tile.v
+TILE_RESULTS = $(TILE_BUILD)/flow/results/asap7/road_tile/base
+TILE_LOGS = $(TILE_BUILD)/flow/logs/asap7/road_tile/base
+TILE_PLACED = $(TILE_RESULTS)/3_place.odb
+TILE_PLACED_DEF = $(TILE_BUILD)/road_tile_placed.def
+TILE_PLACED_NETLIST = $(TILE_BUILD)/road_tile_placed.v
+TILE_VIEWS = $(TILE_BUILD)/views
+TILE_SETTINGS = flow/road_tile/config.mk flow/road_tile/pins.tcl flow/road_tile/pdn.tcl \
+	flow/scripts/scan_swap.tcl flow/scripts/scan_stitch.tcl
+
+TILE_ENV = PLATFORM_DIR=$(PLATFORM_DIR) \
+	SLOW_LIBS="$(KIT_SLOW_LIBS)" FAST_LIBS="$(KIT_FAST_LIBS)" \
+	TECH_LEF=$(firstword $(KIT_LEFS)) CELL_LEFS="$(wordlist 2,$(words $(KIT_LEFS)),$(KIT_LEFS))" \
+	TILE_SDC=$(TILE_SDC) TILE_PLACED=$(TILE_PLACED) TILE_PLACED_DEF=$(TILE_PLACED_DEF) \
+	TILE_PLACED_NETLIST=$(TILE_PLACED_NETLIST) TILE_VIEWS=$(TILE_VIEWS) \
+	TILE_PICTURE=$(TILE_BUILD)/road_tile_placed.png
+
+# The stock flow takes the netlist and constraints as they stand, with no
+# synthesis of its own.
+TILE_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(abspath flow/road_tile/config.mk) \
+	WORK_HOME=$(abspath $(TILE_BUILD)/flow) \
+	NUM_CORES=$(TILE_THREADS) \
+	DONT_USE_CELLS="$(KIT_FLOW_DONT_USE)" \
+	-o $(abspath $(TILE_RESULTS))/1_2_yosys.v -o $(abspath $(TILE_RESULTS))/1_2_yosys.sdc
+
+.PHONY: tile-synth tile-floorplan tile-place tile-views tile-picture tile-equivalence
+
+# Synthesis
+tile-synth: $(TILE_NETLIST)
+
+$(TILE_NETLIST): $(TILE_RTL) $(TILE_SDC) $(TOOLS_DIR)/synthesis.tcl
+	$(call synthesize,road_tile,$(TILE_RTL),$(TILE_SDC),$(TILE_SYNTH),$(KIT_SLOW_LIBS),$(KIT_DONT_USE),$(TILE_THREADS))
+
+# Flow input
+# The flow's own dependencies can't see a new netlist behind -o, so a new
+# netlist or setting starts it afresh.
+$(TILE_RESULTS)/1_2_yosys.v: $(TILE_NETLIST) $(TILE_SDC) $(TILE_SETTINGS)
+	rm -rf $(TILE_BUILD)/flow
+	mkdir -p $(TILE_RESULTS)
+	cp $(TILE_NETLIST) $(TILE_RESULTS)/1_2_yosys.v
+	cp $(TILE_SDC) $(TILE_RESULTS)/1_2_yosys.sdc
+
+# Floorplan and placement
+tile-floorplan: $(TILE_RESULTS)/1_2_yosys.v
+	$(TILE_FLOW) floorplan
+
+tile-place: $(TILE_PLACED_DEF)
+
+$(TILE_PLACED_DEF): $(TILE_RESULTS)/1_2_yosys.v flow/road_tile/place_report.tcl
+	$(TILE_FLOW) place
+	$(TILE_ENV) $(call run_layout,flow/road_tile/place_report.tcl,$(TILE_LOGS)/3_report.log)
+	grep -E '^(worst|total|cells|slvt|utilization)' $(TILE_LOGS)/3_report.log
+
+# Views for the top
+# One corner a session, from constraints without the driving cell.
+tile-views: $(TILE_PLACED_DEF) flow/road_tile/views.tcl
+	mkdir -p $(TILE_VIEWS)
+	for corner in slow fast; do \
+		$(TILE_ENV) NO_DRIVING_CELL=1 VIEW_CORNER=$$corner \
+			$(call run_layout,flow/road_tile/views.tcl,$(TILE_VIEWS)/$$corner.log) || exit 1; \
+	done
+
+# Picture of the placed tile
+tile-picture: $(TILE_PLACED_DEF)
+	$(TILE_ENV) QT_QPA_PLATFORM=offscreen openroad -exit flow/road_tile/picture.tcl > $(TILE_BUILD)/picture.log 2>&1
+
+# Equivalence of the placed netlist with the RTL
+tile-equivalence: $(TILE_PLACED_DEF)
+	$(call prove_equal,road_tile,$(TILE_RTL),$(TILE_PLACED_NETLIST),$(TILE_SYNTH)/stages,$(KIT_SLOW_LIBS),$(TILE_BUILD)/equivalence)

@@ -1,0 +1,19 @@
+# Abstract and timing model of the placed tile, one corner a session
+
+set corner $::env(VIEW_CORNER)
+set libs(slow) $::env(SLOW_LIBS)
+set libs(fast) $::env(FAST_LIBS)
+foreach lib $libs($corner) {
+    read_liberty $lib
+}
+read_db $::env(TILE_PLACED)
+read_sdc $::env(TILE_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+
+# The model counts the clock from the tile's pin, with no source latency.
+set_clock_latency -source 0 [all_clocks]
+write_timing_model -library_name road_tile_$corner $::env(TILE_VIEWS)/road_tile_$corner.lib
+if {$corner eq "slow"} {
+    write_abstract_lef -bloat_occupied_layers $::env(TILE_VIEWS)/road_tile.lef
+}
