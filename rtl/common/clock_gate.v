@@ -1,0 +1,17 @@
+// Integrated clock gate of the kit behind one name
+
+module clock_gate (
+  input  wire clk,
+  input  wire enable,
+  input  wire test_enable,
+  output wire gated_clock
+);
+
+  ICGx1_ASAP7_75t_R u_icg (
+    .CLK  (clk),
+    .ENA  (enable),
+    .SE   (test_enable),
+    .GCLK (gated_clock)
+  );
+
+endmodule
