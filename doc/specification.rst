@@ -259,8 +259,8 @@ Result chain
 ------------
 
 The result chain runs beside the satellite chain with two register stages per
-tile. Each tile inserts its result exactly ``D`` cycles after the last beat
-entered its input port register, with ``D`` the same in every tile. Tile ``k``
+tile. Each tile inserts its result exactly ``D = 6`` cycles after the last beat
+entered its input port register, the same in every tile. Tile ``k``
 finishes three cycles after tile ``k - 1`` and the chain moves two cycles per
 tile, so tile ``k`` inserts into the slot just behind tile ``k - 1``'s result,
 which is always empty. The results of an event leave tile 15 one a cycle, in
@@ -289,9 +289,10 @@ cycles (three three-cluster events in cycles 0, 1 and 2 gave 218).
 Output buffer and back-pressure
 -------------------------------
 
-The output buffer holds 48 words. Before a pick phase starts, event control
-reserves sixteen entries and waits while they are not free. Entries that the
-event does not use are returned when its pick phase ends. The chain never
+The output buffer holds 48 words: 47 entries and the ``sc_data`` port register.
+Before a pick phase starts, event control reserves sixteen words and waits while they are not free. Words that the
+event does not use are returned when its pick phase ends, and each word taken at
+the port returns one. The chain never
 stalls, so a stalled ``sc_ready`` first stops new pick phases, then fills the
 SRAM halves, then lowers ``cl_ready``, and no result is lost.
 
@@ -321,8 +322,8 @@ at three. With ``L`` lanes the total is about ``2 ceil(256 / L) + 107``: 181 at
 seven lanes and 193 at six. ``LANES`` therefore stays at 8.
 
 Results leave the chain about 105 cycles after their pick phase starts, so at
-one event every 48 cycles three events are in flight, which the 48-entry output
-buffer covers.
+one event every 48 cycles three events are in flight, which the 48 words of
+the output buffer cover.
 
 Reset
 =====

@@ -1,0 +1,59 @@
+# Abelia-SC build: both levels from RTL to sign-off
+#
+# build/ may be a link to a cache folder; every target rebuilds from the
+# committed files and the installed tools.
+
+SHELL := /bin/bash
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+
+include tools/tools.mk
+include flow/scripts/asap7.mk
+include flow/road_tile/road_tile.mk
+include flow/abelia_sc/abelia_sc.mk
+
+LEVELS = road_tile abelia_sc
+SIGNOFF = signoff
+
+.PHONY: all help bench cases place early floorplan-check checks signoff views ci clean
+
+all: place
+
+help:
+	@echo "make cases            regenerate tests/cases from the reference model"
+	@echo "make bench            testbench, design and lock checks at both levels"
+	@echo "make place            both levels through placement"
+	@echo "make early            sign-off's early checks on the placed levels"
+	@echo "make floorplan-check  floorplan and scan targets of the placed levels"
+	@echo "make signoff          every level to GDS, then the whole sign-off"
+	@echo "make ci               what CI runs"
+
+# Reference model and cases
+cases:
+	python3 model/make_cases.py
+
+# Function
+bench:
+	$(SIGNOFF) run signoff/road_tile.toml --only lock,design,bench
+	$(SIGNOFF) run signoff/abelia_sc.toml --only lock,design,bench
+
+# Layout through placement
+place: tile-place top-place
+
+# Early sign-off on the placed databases
+early: place
+	$(SIGNOFF) run signoff/road_tile.toml --early $(TILE_PLACED_DEF)
+	$(SIGNOFF) run signoff/abelia_sc.toml --early $(TOP_PLACED_DEF)
+
+# Floorplan and scan targets
+floorplan-check: place
+	LEVEL=road_tile DEF=$(TILE_PLACED_DEF) LEFS="$(KIT_LEFS)" CONFIG=flow/road_tile/config.mk \
+		openroad -exit -no_init scripts/check_floorplan.tcl
+	LEVEL=abelia_sc DEF=$(TOP_PLACED_DEF) LEFS="$(KIT_LEFS) $(TOP_MACRO_LEFS)" CONFIG=flow/abelia_sc/config.mk \
+		openroad -exit -no_init scripts/check_floorplan.tcl
+
+ci:
+	bash .ci/run
+
+clean:
+	rm -rf build/road_tile build/abelia_sc build/signoff

@@ -1,0 +1,62 @@
+======================
+Abelia-SC design review
+======================
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan, each working concrete cases through it: ordinary
+operation, limits and mode changes, and the budgets. A second pass worked the
+configuration hold and the input admission through cycle by cycle. Every finding
+below was fixed in the plan, and the last column names the test or run that
+covers it. Bench runs are named by their plusargs (``test=NAME``) and are listed
+in the testbench's README.
+
+================================================ ========= ================================================ ==============================================
+Failing case                                     Severity  Fix                                              Covered by
+================================================ ========= ================================================ ==============================================
+Two picks in a row from one strip: SRAM read,    serious   Head and second entry of each strip are held in  Placed SS timing of the picker; bench
+eight-way compare and address setup need 940 to            registers per half; the picker compares          ``test=edges`` (sixteen seeds in one strip)
+1,050 ps against 888.8                                     registers only and each pick's read refills the
+                                                           second entry one pick ahead
+Back-to-back 256-cluster events need 65 input    serious   The bound is stated in the specification (Event  ``test=workload`` and ``test=queued`` print
+cycles each, so 48 cannot show at the port                 timing, Slots). Full events are input-bound at   ``FIGURE interval_cycles``; ``test=full84``
+                                                           65, inside the 84-cycle arrival spacing           runs full events at 84-cycle spacing
+Six lanes after the first count give a worst     serious   ``LANES`` stays 8; a tile off its size changes   ``FIGURE latency_cycles`` in every run with
+latency of 193 cycles                                      the planned size                                 ``sc_ready`` high
+Event N+1's first words are captured as heads    serious   One head bank per SRAM half                      ``test=back2back``, bit-exact against the
+during N's pick phase and replace N's heads                                                                 model
+At tile 15 the rank-15 seed arrives one cycle    serious   Seed register loads from the input port          ``test=back2back`` (sixteen seeds, satellites
+before satellite beat 0, and at tile 0 the next            register; the result stage copies the old        in beat 0 near seed 15)
+seed arrives while the old result needs the old            seed's fields at the last beat
+seed
+Pick-to-beat latency of 4 or 2 cycles makes a    serious   One output register for both beat kinds, equal   Assertion in ``satellite_streamer``, run in
+seed beat and a satellite beat meet                        latencies                                        every bench run
+Gated registers miss the synchronous reset, and  serious   Every gate's enable includes the local reset;    Four-state reset simulation with no
+a gated valid bit repeats the last beat                    valid, first, last and claimed flags on the      configuration sent; ``test=full84`` with idle
+                                                           free clock                                       beats
+A one-cycle reset pulse restarts the top two     serious   Three register stages of reset to every flop;    ``test=reset``
+cycles before the tiles                                    ports held until all are out of reset
+A beat [cluster, end, configuration, idle]       serious   A beat is handled in word order; words ahead     ``test=config``
+deadlocks                                                  of a configuration word are written at once
+Clock from the west edge: 660 ps of insertion    serious   Clock pin mid-south, trunk on M6/M7 to the       Flat clock report per tile instance at SS
+against the 595 ps cap                                     central channel                                  and FF (first full pass)
+A half freed at its last read lets the next      minor     The half returns after its last beat is          ``test=back2back`` with full strips
+write reset the count that marks beat 31 valid             tagged; the stream keeps its own counts
+Drop along the tile's M5 straps between the      minor     Landings every 20 um or less; the tile's         Tile sign-off ``ir`` with those sources (first
+top's landings is counted at neither level                 sign-off is fed at the landing points            full pass)
+Each SRAM draws seven times a tile's current     minor     Own M5/M6 straps over the SRAM column, landings  Top sign-off ``ir`` with the drop map (first
+density, so a uniform mesh drops about 2.7%                10 um apart or less                              full pass)
+Hop at FF with 50 ps of neighbour skew needs     minor     Port registers of neighbouring tiles within      Flat hold at FF per hop and the hold-buffer
+10,000 or more hold buffers                                20 ps                                            count (first full pass)
+SRAM inputs need about 55 ps of hold, 600 to     minor     Counted in the top's size; room beside the       Top placement report of hold cells (first full
+1,200 hold cells                                           SRAM pins                                        pass)
+The top's named flops are about 8,000 before     minor     Expect about 19,000; the first synthesis count   First synthesis count in the run table
+muxes and hold cells                                       corrects the planned size
+A waiting configuration word is written when     serious   A configuration word waits until every earlier   ``test=config`` (road write for the last
+the pick phase ends, but the rank-15 seed's row            event's last seed beat is in the top's output    seed's bin during a sixteen-seed event)
+is selected two cycles later, so it leaves with            register
+the new row
+Three short events in cycles 0, 1 and 2: the     serious   After an accepted end marker, ``cl_ready`` is    ``test=short`` prints ``FIGURE
+third waits in the skid buffer behind two full             low while both halves hold events whose end      latency_cycles``
+halves and leaves 218 cycles after its end                 marker has been accepted
+marker
+================================================ ========= ================================================ ==============================================
