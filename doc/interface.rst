@@ -171,4 +171,5 @@ every edge. If ``rst_n`` is low at edge ``t``, ``cl_ready`` and ``sc_valid`` are
 low after edge ``t + 1``, and every other flop is in reset after edge ``t + 3``.
 If ``rst_n`` is high at edge ``t'`` and after, the local reset registers release
 after edge ``t' + 2``, every flop runs from edge ``t' + 3``, and ``cl_ready``
-can be high after edge ``t' + 3``. A beat offered in that first cycle is taken.
+is high after edge ``t' + 3``. A beat offered in that first cycle is taken.
+``sc_valid`` stays low over the same window.

@@ -159,23 +159,46 @@ expected words come from it.
 Worked example
 --------------
 
-Take reset configuration and one event with a seed of E_T 400 (100 GeV, bin 7)
-in strip 2 at phi 1000, eta 100, and two satellites:
+Take the reset configuration (threshold 20) and one event with a seed of E_T
+400 (100 GeV, bin 7) in strip 2 at phi 1000, eta 100, and two clusters that are
+not above the threshold:
 
-* strip 3, phi 1020, eta 105, E_T 40. Distance 1, so near = 8 + 4 - 7 = 5 and
+* strip 3, phi 1020, eta 105, E_T 16. Distance 1, so near = 8 + 4 - 7 = 5 and
   far = 16 + 16 - 14 = 18. ``dphi = 20`` lies outside both roads (far is 18), so
   it is not claimed.
-* strip 4, phi 990, eta 95, E_T 80. Distance 2, near = 9 and far = 34.
-  ``dphi = -10``: the positive road needs ``dphi >= -9`` and fails, the negative
-  road needs ``dphi >= -34`` and holds. The satellite is claimed, and adds 80 to
-  ``E-`` and ``80 * -10 = -800`` to ``W-``.
+* strip 4, phi 970, eta 95, E_T 20. Distance 2, near = 9 and far = 34.
+  ``dphi = -30``: the positive road needs ``dphi >= -9`` and fails, the negative
+  road needs ``dphi >= -34`` and holds. The cluster is claimed, and adds 20 to
+  ``E-`` and ``20 * -30 = -600`` to ``W-``.
 
-After the event ``E+ = 400`` and ``E- = 480``, so the negative sign wins. The
-word carries energy 480 and ``phi = 1000 + round(-800 / 480) = 1000 - 2 = 998``
-(``-1.67`` rounds to ``-2``), with ``sign = 1``.
+After the event ``E+ = 400`` and ``E- = 420``, so the negative sign wins. The one
+word of the event carries energy 420, rank 0, ``last = 1``, ``sign = 1`` and
+``phi = 1000 + round(-600 / 420) = 1000 - 1 = 999`` (``-1.43`` rounds to ``-1``).
+A cluster of E_T 21 or more would have been picked as a seed itself, and a seed
+is never claimed.
 
-The first satellite is also a seed candidate. With the threshold at 20 it is
-picked as rank 1, marked as a seed, and gives a second word of its own.
+Clip and clamp
+--------------
+
+Road bounds are at most 255, so a claimed satellite always has
+``|dphi| <= 255`` and the clip to [-256, 255] does not act. The result phi is an
+energy-weighted mean of the seed's and the satellites' phi values, all inside 0
+to 4095, so the clamp does not act either. Both are kept because the
+requirements define the sums and the result that way, and a later change of the
+bound width would make them live. Tests reach the nearest values: ``dphi`` of
+255 and -255 inside a 255 road, -256 outside it, and seeds at phi 0 and 4095.
+
+Input corner cases
+------------------
+
+* A beat may hold several end-of-event words, and so may close up to four
+  events, empty ones included.
+* Two words of one strip in the same beat collide even when an end-of-event or
+  configuration word stands between them. The earlier one is written and the
+  later one is dropped.
+* Configuration data wider than its register is cut to the register's low bits
+  (threshold data 0xFFFE gives 16382).
+* A word is idle when its kind is 0, whatever its other bits hold.
 
 Event timing
 ============
@@ -195,7 +218,9 @@ are therefore bound by the input at 65 cycles, inside the 84-cycle spacing at
 which the chip's time slices deliver them, while the core's slot stays 48
 cycles. The 48-cycle rate is seen at the output for events of up to 176 clusters
 sent back to back, and for full events that have queued behind an ``sc_ready``
-stall.
+stall. The testbench measures it as the spacing of the last words of
+consecutive sixteen-seed events, since with unequal seed counts the last words
+are 48 cycles plus the difference in seed counts apart.
 
 SRAM halves
 -----------

@@ -159,7 +159,7 @@ module abelia_sc_tb;
     return word_count;
   endfunction
 
-  // Reset window checks, from the interface's cycle numbers
+  // Port levels around a reset
   task automatic check_reset_window();
     if (cycle >= reset_first + 1 && (reset_release < 0 || cycle <= reset_release + 2)) begin
       if (cl_ready !== 1'b0) begin
