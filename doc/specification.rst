@@ -210,7 +210,8 @@ An event owns a 48-cycle slot of the SRAM read ports: 16 pick cycles and then 32
 stream cycles, one satellite beat a cycle. This is the ``256 / LANES + 16`` of
 the requirements at eight lanes. Slots follow each other without gaps while
 events are ready and the output buffer has room, so the core accepts one event
-every 48 cycles.
+every 48 cycles. An event without a seed has nothing to stream, so its slot ends
+after the 16 pick cycles and its half is released then.
 
 The input carries four words a cycle, so an event of ``n`` clusters needs
 ``ceil((n + 1) / 4)`` cycles at the port, 65 for a full event of 256. Full events
@@ -226,8 +227,10 @@ SRAM halves
 -----------
 
 Address bit 5 of each strip SRAM selects a half, and each half holds one event.
-An event takes the free half at its first word and gives it back when the last
-beat of its stream has been read and tagged. The stream keeps its own copy of
+An event takes the free half at its first word and gives it back at the edge
+that ends the last read of its stream (slot cycle 47). The tags of the last
+beats come from the picker's own copy of the counts, which holds until the next
+slot starts. The stream keeps its own copy of
 the half's counts, so the writer may reset them as soon as the half is back.
 The first two entries of each strip are also captured into a head bank as they
 are written, one bank per half, so the next event's first words never replace
@@ -237,17 +240,24 @@ Picking
 -------
 
 The picker compares only registers: the head and the second entry of each
-strip. After a pick, the chosen strip's second entry moves up to the head, and
-the SRAM read that the pick issues (entry ``i + 2``) refills the second entry
-one pick ahead. The SRAM output only loads a register. The picked entries are
-marked in a picked mask, one bit per entry and half.
+strip. In every pick cycle each strip reads entry ``i + 2`` behind its head from
+an address register, and only the picked strip uses the data. After a pick, the
+chosen strip's second entry moves up to the head and the read refills the
+second entry one pick ahead. When the same strip is picked twice in a row, the
+SRAM output loads the head directly. The SRAM output only ever loads a
+register. Reads stay below each list's count, so nothing is read before it is
+written.
+
+Picks within one strip always take a prefix of its list, so the picker keeps a
+pick count per strip instead of a mask, and an entry is a seed when its index is
+below its strip's pick count.
 
 Stream
 ------
 
 Beat ``k`` of the stream reads entry ``k`` of every strip and tags each lane
-with valid (``k`` below the strip's count), seed (the picked mask) and claimed
-(0). The stream always has 32 beats when the event has at least one seed; the
+with valid (``k`` below the strip's count), seed (``k`` below the strip's pick
+count) and claimed (0). The stream always has 32 beats when the event has at least one seed; the
 first beat has ``first = 1`` and beat 31 has ``last = 1``. An event without a
 seed sends nothing down the chain.
 
@@ -297,7 +307,11 @@ Configuration during traffic
 The seed threshold, bin edges, eta window and road table are read while seeds
 are picked and their seed beats are formed. A configuration word therefore
 waits at the input, holding ``cl_ready`` low, until every earlier event's last
-seed beat has been loaded into the top's output register. The words before it
+seed beat has been loaded into the top's output register. The input counts an
+event as done two cycles after its pick phase ends, which is when a rank-15 seed
+beat would reach that register, so the wait can be up to 15 cycles longer than
+needed for events with fewer seeds. The write then goes through one register
+and takes effect at the next edge. The words before it
 in its beat, an end-of-event word among them, are handled at once, so a beat
 such as ``[cluster, end, configuration, idle]`` cannot deadlock. The words after
 it wait with it.
@@ -387,9 +401,13 @@ Floorplan
 Tile
 ----
 
-The tile is about 44 x 111 um at 58% utilization, aspect 1:2.5, with the long
-edges west and east, routed on M1 to M5. The final size follows from the first
-placed cell area. ``sat_in_*`` and ``res_in_*`` are spread along the west edge in
+The tile is 34.29 x 85.86 um, aspect 1:2.5, with the long edges west and east,
+routed on M1 to M5. The plan's 44 x 111 um assumed about 23,000 cells; the first
+synthesis gave 10,502 cells and 1,485 um2, so the core (33.21 x 84.78 um, 615
+sites by 314 rows) was sized from the scan netlist's 1,630 um2 at 58%. The
+difference comes from the chain: it carries the 35 bits of each lane that a
+tile uses (E_T, phi, eta) and not the whole 64-bit cluster word, and the
+strip is the lane number. ``sat_in_*`` and ``res_in_*`` are spread along the west edge in
 lane order and ``sat_out_*`` and ``res_out_*`` mirror them on the east edge.
 ``clk``, ``rst_n`` and scan sit on the north edge, with ``clk`` at its middle.
 Each lane's logic lies as a horizontal band between its pins. The tile's M5
@@ -398,20 +416,30 @@ straps are its power pins.
 Top
 ---
 
-The top holds two rows of eight tiles on a die of about 480 x 240 um. The south
+The top holds two rows of eight tiles on a die of 443.0 x 186.3 um. The south
 row holds tiles 0 to 7 in R0, so the chain runs west to east, and the north row
 holds tiles 8 to 15 in R180, so it runs back east to west. Both rows face their
 clock pins into the central channel. Every channel between tiles is 10 um wide
-(12 at most), and tile 7 reaches tile 8 through a margin at the east edge. A
-column at the west edge holds the top's logic: the cluster pins on the south
-edge at its foot, the input stage and the SRAM column with pins facing the
+(12 at most), and tile 7 reaches tile 8 through a 14 um margin at the east edge.
+A column 80 um wide at the west edge holds the top's logic: the cluster pins on
+the south edge at its foot, the input stage and the SRAMs with pins facing the
 logic, the picker and streamer beside tile 0, and the collector, divider and
 output buffer beside tile 15, with the supercluster pins on the north edge.
+Eight stacked SRAMs need 224 um, more than the 182 um core height, so they
+stand in two stacks of four (strips 0 to 3 at the west edge, strips 4 to 7 an
+8 um channel further east), both mirrored so their pins face east.
 
-Top signals use M1 to M7. M8 and M9 carry the power mesh, which drops through
-stacked vias onto the tiles' M5 straps at least every 20 um. The SRAM column has
-straps of its own on M5 and M6 with landings 10 um apart or less, because each
-SRAM draws 3 mW in 234 um2, about seven times a tile's current density.
+The sizes follow from the tile: a tile pitch of 44.334 um (34.29 + 10, rounded
+up to sites), a row pitch of 96.12 um (85.86 + 10.26), a core of 438.7 x 182.0
+um and a 2.16 um margin between die and core.
+
+Top signals use M1 to M7. M8 and M9 carry the power mesh: M8 pairs every 9.6 um
+and M9 pairs every 38.4 um, the M9 straps being the top's supply pins. The mesh
+drops through stacked vias onto the tiles' M5 straps every 9.6 um, inside the
+20 um that the tile's drop budget assumes. The SRAMs have straps of their own on
+M5 over their M4 rails, tied by M6 and carried up through M7 to M8, with
+landings every 9.6 um, because each SRAM draws 3 mW in 234 um2, about seven
+times a tile's current density.
 
 Clocking
 ========
@@ -436,8 +464,8 @@ skew over all flops         100 ps        tile 40 ps, top 50 ps; port registers 
 static IR drop per rail     2.5% of 0.7 V top 1.7% to the tile pins, tile 0.8% from the
                                           landing points, 3 mW per SRAM
 SLVT cells                  32%           per partition; flops and clock buffers LVT or RVT
-cells                       tile 23,000,  the top's named flops alone are about 8,000
-                            top 17,000
+cells                       tile 23,000,  first synthesis: tile 10,502 (1,984 flops), top
+                            top 17,000    21,252 with the tiles as cells (9,164 registers)
 =========================== ============= ==============================================
 
 Port budgets count from the mean clock arrival at the registers: 400 ps of

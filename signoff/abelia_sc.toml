@@ -22,7 +22,7 @@ model = ["sim/fakeregfile_64x64.v"]
 name = "road_tile"
 lef = "build/road_tile/views/road_tile.lef"
 gds = "build/road_tile/road_tile.gds"
-lib = { slow = "build/road_tile/views/road_tile_slow.lib", fast = "build/road_tile/views/road_tile_fast.lib" }
+lib = { slow = "build/road_tile/views/road_tile_slow.lib", typical = "build/road_tile/views/road_tile_typical.lib", fast = "build/road_tile/views/road_tile_fast.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }

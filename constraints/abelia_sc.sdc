@@ -1,0 +1,78 @@
+# Abelia-SC top, times in ps and loads in fF
+
+# Mode
+# Sign-off names the mode. The flow leaves it unset and times the functional
+# clock with scan_en free, so that shift paths get hold repair too.
+set mode flow
+if {[info exists ::env(SIGNOFF_MODE)]} {
+    set mode $::env(SIGNOFF_MODE)
+}
+if {[info exists SIGNOFF_MODE]} {
+    set mode $SIGNOFF_MODE
+}
+
+# Clock
+if {$mode eq "shift"} {
+    set period 10000.0
+} else {
+    set period 888.8
+}
+create_clock -name clk -period $period [get_ports clk]
+set_clock_uncertainty -setup 27 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# Scan enable
+# Held low in functional mode and high in shift, so that each mode times only its own paths.
+if {$mode eq "func"} {
+    set_case_analysis 0 [get_ports scan_en]
+}
+# Shift times only the chains, at the shift clock.
+if {$mode eq "shift"} {
+    set_case_analysis 1 [get_ports scan_en]
+}
+# The flow leaves scan_en free but drops its own setup paths, since it is
+# constant in functional mode and has a whole shift period in shift mode.
+if {$mode eq "flow"} {
+    set_false_path -setup -from [get_ports scan_en]
+}
+
+# Derates
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# The strip SRAM has a typical view only, so it gets twice the derate.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_64x64]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_64x64]
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+# Port budgets
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+set inputs [all_inputs -no_clocks]
+set outputs [all_outputs]
+
+if {$mode eq "shift"} {
+    set_input_delay {*}$outside -max 3000 $inputs
+    set_input_delay {*}$outside -min 0 $inputs
+    set_output_delay {*}$outside -max 3000 $outputs
+    set_output_delay {*}$outside -min 0 $outputs
+} else {
+    set_input_delay {*}$outside -max 400 $inputs
+    set_input_delay {*}$outside -min 0 $inputs
+    set_output_delay {*}$outside -max 355 $outputs
+    set_output_delay {*}$outside -min 0 $outputs
+}
+
+# Scan ports
+# The chains' ends carry nothing that the function reads, and the tiles'
+# models cannot see that a low scan_en blocks their chain inputs. Outside
+# shift mode their setup is left out, and their hold is kept.
+if {$mode ne "shift"} {
+    set_false_path -setup -from [get_ports scan_in*]
+    set_false_path -setup -to [get_ports scan_out*]
+}

@@ -1,0 +1,48 @@
+# Top pins: streams and scan at the column's ends, the clock under the middle
+# of the rows
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc microns {value} {
+    return [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+proc bits {name low high} {
+    set names {}
+    for {set bit $low} {$bit <= $high} {incr bit} {
+        lappend names "$name\[$bit\]"
+    }
+    return $names
+}
+
+set sram_east 0
+foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    switch [[$inst getMaster] getName] {
+        fakeregfile_64x64 {
+            set sram_east [expr {max($sram_east, [microns [$box xMax]])}]
+        }
+        road_tile {
+            set tile_span([$inst getName]) [list [microns [$box xMin]] [microns [$box xMax]]]
+        }
+    }
+}
+set column_west [expr {[microns [[$block getCoreArea] xMin]] + 1.0}]
+set column_east [expr {[lindex $tile_span(u_tile_00) 0] - 1.0}]
+
+# Streams and scan
+# The input stage sits at the column's foot, east of the SRAM stacks, and the
+# output buffer at its top, beside tile 15. Scan runs at the shift clock only,
+# so its pins join the streams' groups. A micron at each side keeps the pins
+# off the macros' edges.
+set_io_pin_constraint -pin_names [concat cl_valid cl_ready [bits cl_data 0 255] rst_n scan_en [bits scan_in 0 39]] \
+    -region bottom:[expr {$sram_east + 1.0}]-$column_east
+set_io_pin_constraint -pin_names [concat sc_valid sc_ready [bits sc_data 0 63] [bits scan_out 0 39]] \
+    -region top:$column_west-$column_east
+
+# Clock
+# The trunk runs north up the channel between tiles 3 and 4, so the pin sits
+# at that channel's mouth on the south edge.
+set clock_x [expr {([lindex $tile_span(u_tile_03) 1] + [lindex $tile_span(u_tile_04) 0]) / 2.0}]
+place_pin -pin_name clk -layer M5 -location [list $clock_x 0] -pin_size {0.048 0.48} -force_to_die_boundary
