@@ -119,11 +119,14 @@ Bits   Field
 82:79  rank
 ====== ========================================
 
-A tile's ``sat_out`` equals its ``sat_in`` three cycles earlier, with two
-changes: a lane's ``claim`` bit is set where this tile claims it, and the seed
-beat that the tile takes leaves as an idle beat. The tile's result appears on
-``res_out`` a fixed number of cycles, the same in every tile, after the beat
-with ``last = 1`` entered ``sat_in``.
+A tile's ``sat_out`` equals its ``sat_in`` three cycles earlier, with these
+changes: a lane's ``claim`` bit is set where this tile claims it, the seed beat
+that the tile takes leaves as an idle beat, and the payload is defined only for
+valid lanes of satellite beats and for seed beats (payload registers load only
+then, so other lanes and idle beats carry stale data). The tile's result is on
+``res_out`` seven cycles after the beat with ``last = 1`` was on ``sat_in``
+(``D = 6`` cycles after that beat entered the input port register), the same in
+every tile.
 
 Requests that meet
 ==================
@@ -144,9 +147,10 @@ End-of-event word and configuration word in     Words ahead of the configuration
 one beat                                        marker among them, are handled at once. The
                                                 configuration word waits.
 Configuration word during traffic               Waits, holding ``cl_ready`` low, until every
-                                                earlier event's last seed beat has been loaded
-                                                into the top's output register. Later events
-                                                use the new value; earlier ones never see it.
+                                                earlier event's pick phase has ended two cycles
+                                                ago (when a rank-15 seed beat would reach the
+                                                top's output register). Later events use the
+                                                new value; earlier ones never see it.
 Two configuration words to one address          Written in stream order; the later one holds.
 Configuration word with an unlisted address     Ignored.
 Equal E_T heads at a pick                       The lower strip wins.

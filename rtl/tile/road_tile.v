@@ -56,6 +56,7 @@ module road_tile #(
   reg test_first;
   reg test_last;
   reg product_first;
+  reg tree_first;
   wire take;
 
   wire pin_seed_beat = sat_in_kind == KIND_SEED;
@@ -78,6 +79,7 @@ module road_tile #(
       sat_out_first <= 1'b0;
       sat_out_last <= 1'b0;
       product_first <= 1'b0;
+      tree_first <= 1'b0;
     end else begin
       in_kind <= sat_in_kind;
       in_first <= sat_in_first;
@@ -89,6 +91,7 @@ module road_tile #(
       sat_out_first <= test_first;
       sat_out_last <= test_last;
       product_first <= test_satellite_beat & test_first;
+      tree_first <= product_first;
     end
   end
 
@@ -129,7 +132,7 @@ module road_tile #(
   wire [LANES-1:0] product_positive;
   wire [LANES-1:0] product_negative;
   wire [14*LANES-1:0] product_et;
-  wire [24*LANES-1:0] product;
+  wire [23*LANES-1:0] product;
 
   genvar lane;
   generate
@@ -162,7 +165,7 @@ module road_tile #(
         .product_positive    (product_positive[lane]),
         .product_negative    (product_negative[lane]),
         .product_et          (product_et[14*lane +: 14]),
-        .product             (product[24*lane +: 24])
+        .product             (product[23*lane +: 23])
       );
     end
   endgenerate
@@ -179,7 +182,7 @@ module road_tile #(
     .clk          (clk),
     .reset        (reset),
     .scan_en      (scan_en),
-    .first        (product_first),
+    .tree_first   (tree_first),
     .counted      (product_positive),
     .lane_et      (product_et),
     .lane_product (product),
@@ -193,7 +196,7 @@ module road_tile #(
     .clk          (clk),
     .reset        (reset),
     .scan_en      (scan_en),
-    .first        (product_first),
+    .tree_first   (tree_first),
     .counted      (product_negative),
     .lane_et      (product_et),
     .lane_product (product),

@@ -7,10 +7,10 @@ module sign_accumulator #(
   input  wire               reset,
   input  wire               scan_en,
 
-  input  wire               first,
+  input  wire               tree_first,
   input  wire [LANES-1:0]   counted,
   input  wire [14*LANES-1:0] lane_et,
-  input  wire [24*LANES-1:0] lane_product,
+  input  wire [23*LANES-1:0] lane_product,
 
   output reg  [21:0]        energy,
   output reg  signed [31:0] weight
@@ -18,7 +18,7 @@ module sign_accumulator #(
 
   localparam GROWTH = $clog2(LANES);
   localparam ENERGY_BITS = 14 + GROWTH;
-  localparam WEIGHT_BITS = 24 + GROWTH;
+  localparam WEIGHT_BITS = 23 + GROWTH;
 
   // adder tree, heap order with the lanes as leaves
   wire [ENERGY_BITS-1:0] energy_node [1:2*LANES-1];
@@ -28,9 +28,9 @@ module sign_accumulator #(
   generate
     for (index = 0; index < LANES; index = index + 1) begin : g_leaf
       wire [13:0] et = counted[index] ? lane_et[14*index +: 14] : 14'd0;
-      wire signed [23:0] product = counted[index] ? $signed(lane_product[24*index +: 24]) : 24'sd0;
+      wire signed [22:0] product = counted[index] ? $signed(lane_product[23*index +: 23]) : 23'sd0;
       assign energy_node[LANES+index] = {{GROWTH{1'b0}}, et};
-      assign weight_node[LANES+index] = {{GROWTH{product[23]}}, product};
+      assign weight_node[LANES+index] = {{GROWTH{product[22]}}, product};
     end
     for (index = 1; index < LANES; index = index + 1) begin : g_node
       assign energy_node[index] = energy_node[2*index] + energy_node[2*index+1];
@@ -39,7 +39,6 @@ module sign_accumulator #(
   endgenerate
 
   // tree register
-  reg tree_first;
   reg tree_counted;
   reg [ENERGY_BITS-1:0] tree_energy;
   reg signed [WEIGHT_BITS-1:0] tree_weight;
@@ -53,13 +52,10 @@ module sign_accumulator #(
   );
 
   always @(posedge clk) begin
-    if (reset) begin
-      tree_first <= 1'b0;
+    if (reset)
       tree_counted <= 1'b0;
-    end else begin
-      tree_first <= first;
+    else
       tree_counted <= |counted;
-    end
   end
 
   always @(posedge tree_clock) begin

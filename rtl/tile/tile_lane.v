@@ -34,7 +34,7 @@ module tile_lane (
   output reg                product_positive,
   output reg                product_negative,
   output reg  [13:0]        product_et,
-  output reg  signed [23:0] product
+  output reg  signed [22:0] product
 );
 
   // input port register
@@ -82,12 +82,14 @@ module tile_lane (
   wire eta_inside = (eta_offset <= eta_bound) & (eta_offset >= -eta_bound);
   wire positive_road = (phi_offset >= -near_bound) & (phi_offset <= far_bound) & eta_inside;
   wire negative_road = (phi_offset >= -far_bound) & (phi_offset <= near_bound) & eta_inside;
-  wire open = in_satellite_beat & in_valid & ~in_seed & ~in_claim & holding;
-  wire claim = open & (positive_road | negative_road);
+  wire claimable = in_satellite_beat & in_valid & ~in_seed & ~in_claim & holding;
+  wire claim = claimable & (positive_road | negative_road);
 
-  // The bounds are at most 255, so a claimed offset already lies within the clip range of
-  // -256 to 255 and its low nine bits are the clipped value. Unclaimed offsets are never summed.
-  wire signed [8:0] clipped_offset = phi_offset[8:0];
+  // offset clipped to nine signed bits
+  // With 8-bit bounds a claimed offset never reaches the clip, which is kept so that wider bounds stay correct.
+  wire below = phi_offset < -13'sd256;
+  wire above = phi_offset > 13'sd255;
+  wire signed [8:0] clipped_offset = below ? -9'sd256 : above ? 9'sd255 : phi_offset[8:0];
 
   // road-test register
   reg test_valid;
@@ -184,16 +186,25 @@ module tile_lane (
   always @(posedge product_clock) begin
     if (reset) begin
       product_et <= 14'd0;
-      product <= 24'sd0;
+      product <= 23'sd0;
     end else begin
       product_et <= test_data[13:0];
       product <= $signed({1'b0, test_data[13:0]}) * test_offset;
     end
   end
 
+  // Checks start once reset has reached this unit, because simulation starts
+  // every register at random.
+  reg checking = 1'b0;
+
+  always @(posedge clk) begin
+    if (reset)
+      checking <= 1'b1;
+  end
+
   // A seed beat carries its payload across the lanes, so its lane flags must be clear.
   always @(posedge clk) begin
-    if (!reset)
+    if (checking && !reset)
       assert (!(in_seed_beat && (in_valid || in_seed || in_claim)));
   end
 

@@ -69,6 +69,7 @@ module tile_result (
   end
 
   // sign choice and seed energy
+  // The seed energy is added to both signs, so the comparison leaves it out.
   wire negative_wins = negative_energy > positive_energy;
   wire [21:0] winner_energy = negative_wins ? negative_energy : positive_energy;
   wire signed [31:0] winner_weight = negative_wins ? negative_weight : positive_weight;
@@ -157,9 +158,18 @@ module tile_result (
       res_out_data <= chain_data;
   end
 
+  // Checks start once reset has reached this unit, because simulation starts
+  // every register at random.
+  reg checking = 1'b0;
+
+  always @(posedge clk) begin
+    if (reset)
+      checking <= 1'b1;
+  end
+
   // checks
   always @(posedge clk) begin
-    if (!reset) begin
+    if (checking && !reset) begin
       assert (!(result_valid && chain_valid));
       assert (!(copy && (|pending)));
     end

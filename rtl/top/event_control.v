@@ -143,8 +143,17 @@ module event_control (
 
   assign config_allowed = reading_events == 2'd0;
 
+  // Checks start once reset has reached this unit, because simulation starts
+  // every register at random.
+  reg checking = 1'b0;
+
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n)
+      checking <= 1'b1;
+  end
+
+  always @(posedge clk) begin
+    if (checking && rst_n) begin
       assert (!(event_push & queue_count == 2'd2 & !slot_start));
       assert (credits <= 6'd48);
     end

@@ -94,11 +94,20 @@ module output_buffer (
     end
   end
 
+  // Checks start once reset has reached this unit, because simulation starts
+  // every register at random.
+  reg checking = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      checking <= 1'b1;
+  end
+
   // Credits leave room for every write
   // A write to a full buffer is legal only while the port register takes the
   // oldest entry in the same cycle.
   always @(posedge clk) begin
-    if (running) begin
+    if (checking && running) begin
       assert (!(word_valid && word_count == 6'd47 && !load));
     end
   end

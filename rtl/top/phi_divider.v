@@ -180,36 +180,45 @@ module phi_divider (
     word_data <= {2'd0, side_10[62:52], side_10[51:48], side_10[47], side_10[46:44], side_10[43:35], phi, side_10[21:0]};
   end
 
+  // Checks start once reset has reached this unit, because simulation starts
+  // every register at random.
+  reg checking = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      checking <= 1'b1;
+  end
+
   // Quotient range
   // Every remainder is kept only as wide as its bound below the shifted
   // divisor, which holds while |W / E| <= 256.
   always @(posedge clk) begin
-    if (rst_n && stage_valid[0] && !side_1[52]) begin
+    if (checking && rst_n && stage_valid[0] && !side_1[52]) begin
       assert (side_1[21:0] != 22'd0);
       assert ({1'b0, numerator_1} <= {3'd0, side_1[21:0], 9'd0} + {12'd0, side_1[21:0]});
     end
-    if (rst_n && stage_valid[0]) begin
+    if (checking && rst_n && stage_valid[0]) begin
       assert (fits_2 ? trial_2[32:31] == 0 : numerator_1[32:31] == 0);
     end
-    if (rst_n && stage_valid[1]) begin
+    if (checking && rst_n && stage_valid[1]) begin
       assert (fits_3 ? trial_3[30:30] == 0 : remainder_2[30:30] == 0);
     end
-    if (rst_n && stage_valid[2]) begin
+    if (checking && rst_n && stage_valid[2]) begin
       assert (fits_4 ? trial_4[29:29] == 0 : remainder_3[29:29] == 0);
     end
-    if (rst_n && stage_valid[3]) begin
+    if (checking && rst_n && stage_valid[3]) begin
       assert (fits_5 ? trial_5[28:28] == 0 : remainder_4[28:28] == 0);
     end
-    if (rst_n && stage_valid[4]) begin
+    if (checking && rst_n && stage_valid[4]) begin
       assert (fits_6 ? trial_6[27:27] == 0 : remainder_5[27:27] == 0);
     end
-    if (rst_n && stage_valid[5]) begin
+    if (checking && rst_n && stage_valid[5]) begin
       assert (fits_7 ? trial_7[26:26] == 0 : remainder_6[26:26] == 0);
     end
-    if (rst_n && stage_valid[6]) begin
+    if (checking && rst_n && stage_valid[6]) begin
       assert (fits_8 ? trial_8[25:25] == 0 : remainder_7[25:25] == 0);
     end
-    if (rst_n && stage_valid[7]) begin
+    if (checking && rst_n && stage_valid[7]) begin
       assert (fits_9 ? trial_9[24:24] == 0 : remainder_8[24:24] == 0);
     end
   end

@@ -108,9 +108,18 @@ module result_collector (
     record_tag <= head_tag;
   end
 
+  // Checks start once reset has reached this unit, because simulation starts
+  // every register at random.
+  reg checking = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      checking <= 1'b1;
+  end
+
   // Queue and chain order
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (checking && rst_n) begin
       assert (!(event_push && queue_count == 5'd16));
       assert (!(send_result && !head_valid));
       assert (!(send_result && head_seeds == 5'd0));

@@ -209,8 +209,17 @@ module satellite_streamer (
 
   assign sat_claim = 8'd0;
 
+  // Checks start once reset has reached this unit, because simulation starts
+  // every register at random.
+  reg checking = 1'b0;
+
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n)
+      checking <= 1'b1;
+  end
+
+  always @(posedge clk) begin
+    if (checking && rst_n) begin
       assert (!(seed_beat & lane_beat));
     end
   end

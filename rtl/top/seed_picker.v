@@ -1,7 +1,8 @@
 // Eight-way merge of the strip lists, one pick a cycle. Each strip keeps its
-// head and second entry in registers, and only the heads are compared. A pick
-// moves the second entry up and reads entry j + 2, which becomes the new
-// second entry in the next cycle, so a strip can be picked again at once.
+// head and second entry in registers, and only the heads are compared. Every
+// pick cycle reads entry j + 2 of each strip from its SRAM. The picked strip
+// moves its second entry up and takes that read as its new second entry, so
+// it can be picked again in the next cycle.
 
 module seed_picker (
   input  wire         clk,
