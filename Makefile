@@ -15,7 +15,7 @@ include flow/abelia_sc/abelia_sc.mk
 LEVELS = road_tile abelia_sc
 SIGNOFF = signoff
 
-.PHONY: all help bench cases place early floorplan-check checks signoff views ci clean
+.PHONY: all help bench cases place early floorplan-check floorplan-check-tile floorplan-check-top print-kit-lefs tile-views-placed checks signoff views ci clean
 
 all: place
 
@@ -46,11 +46,28 @@ early: place
 	$(SIGNOFF) run signoff/abelia_sc.toml --early $(TOP_PLACED_DEF)
 
 # Floorplan and scan targets
-floorplan-check: place
+floorplan-check: floorplan-check-tile floorplan-check-top
+
+floorplan-check-tile:
 	LEVEL=road_tile DEF=$(TILE_PLACED_DEF) LEFS="$(KIT_LEFS)" CONFIG=flow/road_tile/config.mk \
 		openroad -exit -no_init scripts/check_floorplan.tcl
+
+floorplan-check-top:
 	LEVEL=abelia_sc DEF=$(TOP_PLACED_DEF) LEFS="$(KIT_LEFS) $(TOP_MACRO_LEFS)" CONFIG=flow/abelia_sc/config.mk \
 		openroad -exit -no_init scripts/check_floorplan.tcl
+
+print-kit-lefs:
+	@echo $(KIT_LEFS)
+
+# Views of the placed tile, so that the top can be placed before the tile is routed
+TILE_PLACED_VIEWS = $(TILE_BUILD)/views-placed
+
+tile-views-placed: $(TILE_PLACED_DEF) flow/road_tile/views_placed.tcl
+	mkdir -p $(TILE_PLACED_VIEWS)
+	for corner in slow fast typical; do \
+		$(TILE_ENV) TILE_VIEWS=$(TILE_PLACED_VIEWS) NO_DRIVING_CELL=1 VIEW_CORNER=$$corner \
+			$(call run_layout,flow/road_tile/views_placed.tcl,$(TILE_PLACED_VIEWS)/$$corner.log) || exit 1; \
+	done
 
 ci:
 	bash .ci/run

@@ -106,6 +106,45 @@ verdict "placed" [expr {$unplaced == 0}] "$unplaced instances unplaced"
 verdict "scan flops" [expr {$flops > 0 && $scan_flops == $flops}] \
     "$scan_flops of $flops flops are scan flops [lrange $plain_flops 0 4]"
 
+# Chains: every scan input comes from a port or a flop, never a tie
+set tied {}
+foreach inst [$block getInsts] {
+    if {![string match "SDF*" [[$inst getMaster] getName]]} {
+        continue
+    }
+    set net [[$inst findITerm SI] getNet]
+    if {$net eq "NULL"} {
+        lappend tied "[$inst getName]:open"
+        continue
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [string match "TIE*" [[[$iterm getInst] getMaster] getName]]} {
+            lappend tied [$inst getName]
+        }
+    }
+}
+verdict "chains stitched" [expr {$scan_flops > 0 && [llength $tied] == 0}] \
+    "[llength $tied] of $scan_flops scan inputs tied or open [lrange $tied 0 3]"
+set undriven {}
+foreach bterm [$block getBTerms] {
+    if {![string match "scan_out*" [$bterm getName]]} {
+        continue
+    }
+    set net [$bterm getNet]
+    set driven 0
+    if {$net ne "NULL"} {
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal] && ![string match "TIE*" [[[$iterm getInst] getMaster] getName]]} {
+                set driven 1
+            }
+        }
+    }
+    if {!$driven} {
+        lappend undriven [$bterm getName]
+    }
+}
+verdict "scan outputs driven" [expr {[llength $undriven] == 0}] "[llength $undriven] undriven [lrange $undriven 0 3]"
+
 # Pins by edge
 proc pin_box {bterm} {
     foreach bpin [$bterm getBPins] {
@@ -312,6 +351,15 @@ if {$level eq "road_tile"} {
     check_side $block $die cl_* south
     check_side $block $die sc_* north
     check_side $block $die clk south
+    set clk_box [pin_box [$block findBTerm clk]]
+    if {$clk_box ne "" && [llength $tiles] == 16} {
+        set rows_middle [expr {([lindex $tile_box(0) 0] + [lindex $tile_box(7) 2]) / 2.0}]
+        set clk_x [expr {([lindex $clk_box 0] + [lindex $clk_box 2]) / 2.0}]
+        set offset [expr {abs($clk_x - $rows_middle) / $dbu}]
+        verdict "clk under the rows' middle" [expr {$offset <= 12.0}] [format "%.2f um from the middle of the tile rows" $offset]
+    } else {
+        verdict "clk under the rows' middle" 0 "clk pin or tiles missing"
+    }
 
     # Keep-outs around the macros
     set blockages [llength [$block getBlockages]]

@@ -1,0 +1,283 @@
+# Flat timing of the top with each tile's own netlist and parasitics, at SS and FF.
+#
+# Usage: sta -no_splash -exit scripts/flat_timing.tcl
+# Inputs default to the layouts and parasitics that sign-off exports for
+# each level under build/signoff. Each can be named in the environment:
+#   TOP_NETLIST, TOP_SPEF_SLOW, TOP_SPEF_FAST, TILE_NETLIST, TILE_SPEF_SLOW, TILE_SPEF_FAST
+# (TOP_SPEF or TILE_SPEF gives one file for both corners).
+
+set insertion_limit 595.0
+set skew_limit 100.0
+set tiles 16
+set failures 0
+
+proc verdict {name ok detail} {
+    global failures
+    if {$ok} {
+        puts "PASS $name: $detail"
+    } else {
+        puts "FAIL $name: $detail"
+        incr failures
+    }
+}
+
+proc finish {} {
+    global failures
+    if {$failures > 0} {
+        puts "FLAT TIMING FAIL ($failures items)"
+        exit 1
+    }
+    puts "FLAT TIMING PASS"
+    exit 0
+}
+
+proc setting {name default} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} {
+        return $::env($name)
+    }
+    return $default
+}
+
+# Inputs
+set top_netlist [setting TOP_NETLIST build/signoff/abelia_sc/layout/final.v]
+set tile_netlist [setting TILE_NETLIST build/signoff/road_tile/layout/final.v]
+set top_spef(slow) [setting TOP_SPEF_SLOW [setting TOP_SPEF build/signoff/abelia_sc/parasitics/SS.spef]]
+set top_spef(fast) [setting TOP_SPEF_FAST [setting TOP_SPEF build/signoff/abelia_sc/parasitics/FF.spef]]
+set tile_spef(slow) [setting TILE_SPEF_SLOW [setting TILE_SPEF build/signoff/road_tile/parasitics/SS.spef]]
+set tile_spef(fast) [setting TILE_SPEF_FAST [setting TILE_SPEF build/signoff/road_tile/parasitics/FF.spef]]
+set platform [setting PLATFORM_DIR [setting FLOW_HOME /opt/orfs/flow]/platforms/asap7]
+set kit_libs [file join $platform lib NLDM]
+
+set inputs [list $top_netlist $tile_netlist $top_spef(slow) $top_spef(fast) $tile_spef(slow) $tile_spef(fast) \
+    constraints/abelia_sc.sdc]
+foreach path $inputs {
+    if {![file readable $path]} {
+        verdict input 0 "cannot read $path"
+        finish
+    }
+}
+
+# Libraries
+# The same releases as the flow's, and the SRAM's typical view at both corners.
+define_corners slow fast
+foreach {corner name} {slow SS fast FF} {
+    set libs {}
+    foreach vt {LVT RVT SLVT} {
+        foreach {group release} {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz SIMPLE 211120.lib.gz SEQ 220123.lib} {
+            lappend libs $kit_libs/asap7sc7p5t_${group}_${vt}_${name}_nldm_$release
+        }
+    }
+    lappend libs $kit_libs/fakeregfile_64x64.lib
+    foreach lib $libs {
+        if {![file readable $lib]} {
+            verdict libraries 0 "cannot read $lib"
+            finish
+        }
+        read_liberty -corner $corner $lib
+    }
+}
+
+# Design
+read_verilog $tile_netlist
+read_verilog $top_netlist
+link_design abelia_sc
+
+set instances {}
+for {set index 0} {$index < $tiles} {incr index} {
+    set name [format u_tile_%02d $index]
+    if {[llength [get_cells -quiet $name]] != 1} {
+        verdict instances 0 "$name not found in $top_netlist"
+        finish
+    }
+    lappend instances $name
+}
+
+# Parasitics
+foreach corner {slow fast} {
+    read_spef -corner $corner $top_spef($corner)
+    foreach name $instances {
+        read_spef -corner $corner -path $name $tile_spef($corner)
+    }
+}
+
+# Constraints
+# The port budgets count from the mean clock arrival, which the constraints
+# measure once they know that the tree is built.
+set ::clock_tree_built 1
+set SIGNOFF_MODE func
+read_sdc constraints/abelia_sc.sdc
+set_propagated_clock [all_clocks]
+
+# Unannotated nets
+with_output_to_variable annotation {report_parasitic_annotation}
+if {[regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+    verdict parasitics [expr {$unannotated < 100}] "$unannotated drivers without parasitics (ties and constants)"
+} else {
+    verdict parasitics 0 "annotation report not understood"
+}
+
+# Registers
+# Flops only; clock gates and the SRAMs are no flops.
+proc flops_of {pattern} {
+    get_cells -quiet -filter "ref_name =~ SDF*" $pattern
+}
+
+proc pin_of {cell pin_name} {
+    foreach pin [get_pins -of_objects $cell] {
+        if {[get_property $pin lib_pin_name] eq $pin_name} {
+            return $pin
+        }
+    }
+    return ""
+}
+
+# Clock arrival at a register, at one corner
+# Each register counts at the middle of its early and late arrival, so the
+# derates widen neither end.
+proc arrival {clock_pin corner} {
+    set vertex [lindex [$clock_pin vertices] 0]
+    set times {}
+    foreach side {min max} {
+        set paths [$vertex path_iterator rise $side]
+        while {[$paths has_next]} {
+            set path [$paths next]
+            if {[regexp {^\S+ (\S+) \S+ clk \^ \(clock prop\)} [$path tag] -> found] && $found eq $corner} {
+                lappend times [$path arrival]
+            }
+        }
+        $paths finish
+    }
+    if {[llength $times] != 2} {
+        return ""
+    }
+    sta::time_sta_ui [expr {([lindex $times 0] + [lindex $times 1]) / 2}]
+}
+
+proc insertion {cells corner} {
+    set times {}
+    foreach cell $cells {
+        set time [arrival [pin_of $cell CLK] $corner]
+        if {$time eq ""} {
+            return ""
+        }
+        lappend times $time
+    }
+    list [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]
+}
+
+proc worst_slack {corner delay args} {
+    set ends [find_timing_paths {*}$args -corner $corner -path_delay $delay]
+    if {[llength $ends] == 0} {
+        return ""
+    }
+    sta::time_sta_ui [[lindex $ends 0] slack]
+}
+
+# Each tile instance
+# The accumulate loop ends at the sign accumulators' energy and weight registers.
+set all_flops [flops_of *]
+foreach name $instances {
+    set flops($name) [flops_of $name/*]
+    set loop($name) {}
+    foreach cell $flops($name) {
+        if {[regexp {^u_(positive|negative)\.(energy|weight)\[} [get_property $cell name]]} {
+            lappend loop($name) [pin_of $cell D]
+        }
+    }
+    lappend all_flops {*}$flops($name)
+}
+
+set loop_count [llength $loop(u_tile_00)]
+set flop_count [llength $flops(u_tile_00)]
+set same 1
+foreach name $instances {
+    if {[llength $loop($name)] != $loop_count || [llength $flops($name)] != $flop_count} {
+        set same 0
+    }
+}
+verdict registers [expr {$same && $loop_count > 0 && $flop_count > 0}] \
+    "$flop_count flops and $loop_count accumulator registers in every tile, [llength $all_flops] flops in all"
+if {!$same || $loop_count == 0} {
+    finish
+}
+
+puts ""
+puts [format "%-10s %9s %9s %17s %17s %11s %11s" instance "loop SS" "loop FF" "clock SS" "clock FF" "hop setup" "hop hold"]
+puts [format "%-10s %9s %9s %17s %17s %11s %11s" "" ps ps "min-max ps" "min-max ps" "SS ps" "FF ps"]
+for {set index 0} {$index < $tiles} {incr index} {
+    set name [lindex $instances $index]
+    foreach corner {slow fast} {
+        set slack($name,$corner) [worst_slack $corner max -to $loop($name)]
+        set clock($name,$corner) [insertion $flops($name) $corner]
+    }
+
+    # Hop to the next tile
+    set hop_setup($name) ""
+    set hop_hold($name) ""
+    if {$index < $tiles - 1} {
+        set next [lindex $instances [expr {$index + 1}]]
+        set hop_setup($name) [worst_slack slow max -from $flops($name) -to $flops($next)]
+        set hop_hold($name) [worst_slack fast min -from $flops($name) -to $flops($next)]
+    }
+
+    set row [format "%-10s" $name]
+    foreach corner {slow fast} {
+        append row [expr {$slack($name,$corner) eq "" ? [format " %9s" none] : [format " %9.1f" $slack($name,$corner)]}]
+    }
+    foreach corner {slow fast} {
+        if {$clock($name,$corner) eq ""} {
+            append row [format " %17s" none]
+        } else {
+            append row [format " %17s" [format "%.1f-%.1f" {*}$clock($name,$corner)]]
+        }
+    }
+    foreach value [list $hop_setup($name) $hop_hold($name)] {
+        append row [expr {$value eq "" ? [format " %11s" -] : [format " %11.1f" $value]}]
+    }
+    puts $row
+}
+puts ""
+
+# Whole block
+foreach corner {slow fast} {
+    set whole($corner) [insertion $all_flops $corner]
+    set setup($corner) [worst_slack $corner max]
+    set hold($corner) [worst_slack $corner min]
+}
+foreach corner {slow fast} {
+    if {$whole($corner) eq ""} {
+        verdict "clock at $corner" 0 "a flop has no propagated clock arrival"
+        continue
+    }
+    lassign $whole($corner) earliest latest
+    puts [format "clock at %s: %d flops, insertion %.1f to %.1f ps, skew %.1f ps; worst setup %.1f ps, worst hold %.1f ps" \
+        $corner [llength $all_flops] $earliest $latest [expr {$latest - $earliest}] $setup($corner) $hold($corner)]
+}
+puts ""
+
+# Verdicts
+foreach name $instances {
+    foreach corner {slow fast} {
+        set value $slack($name,$corner)
+        verdict "$name loop at $corner" [expr {$value ne "" && $value >= 0}] \
+            [expr {$value eq "" ? "no path to the accumulators" : [format "%.1f ps" $value]}]
+        set range $clock($name,$corner)
+        verdict "$name insertion at $corner" [expr {$range ne "" && [lindex $range 1] <= $insertion_limit}] \
+            [expr {$range eq "" ? "no clock arrival" : [format "%.1f ps at most (%.0f allowed)" [lindex $range 1] $insertion_limit]}]
+    }
+    if {[lindex $instances end] ne $name} {
+        set value $hop_hold($name)
+        verdict "$name hop hold at fast" [expr {$value ne "" && $value >= 0}] \
+            [expr {$value eq "" ? "no path to the next tile" : [format "%.1f ps" $value]}]
+    }
+}
+foreach corner {slow fast} {
+    if {$whole($corner) ne ""} {
+        lassign $whole($corner) earliest latest
+        verdict "insertion at $corner" [expr {$latest <= $insertion_limit}] \
+            [format "%.1f ps at most (%.0f allowed)" $latest $insertion_limit]
+        verdict "skew at $corner" [expr {$latest - $earliest <= $skew_limit}] \
+            [format "%.1f ps (%.0f allowed)" [expr {$latest - $earliest}] $skew_limit]
+    }
+}
+finish
