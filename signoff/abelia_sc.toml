@@ -1,6 +1,9 @@
 include = "signoff/abelia_sc.limits.toml"
 design = "design.json"
 
+[vars]
+tile_views = "build/road_tile/views"
+
 [files]
 synth = "build/abelia_sc/synth/abelia_sc.v"
 def = "build/abelia_sc/abelia_sc_final.def"
@@ -20,9 +23,9 @@ model = ["sim/fakeregfile_64x64.v"]
 
 [[macro]]
 name = "road_tile"
-lef = "build/road_tile/views/road_tile.lef"
+lef = "$tile_views/road_tile.lef"
 gds = "build/road_tile/road_tile.gds"
-lib = { slow = "build/road_tile/views/road_tile_slow.lib", typical = "build/road_tile/views/road_tile_typical.lib", fast = "build/road_tile/views/road_tile_fast.lib" }
+lib = { slow = "$tile_views/road_tile_slow.lib", typical = "$tile_views/road_tile_typical.lib", fast = "$tile_views/road_tile_fast.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }
