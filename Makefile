@@ -65,7 +65,7 @@ TILE_PLACED_VIEWS = $(TILE_BUILD)/views-placed
 tile-views-placed: $(TILE_PLACED_DEF) flow/road_tile/views_placed.tcl
 	mkdir -p $(TILE_PLACED_VIEWS)
 	for corner in slow fast typical; do \
-		$(TILE_ENV) TILE_VIEWS=$(TILE_PLACED_VIEWS) NO_DRIVING_CELL=1 VIEW_CORNER=$$corner \
+		$(TILE_ENV) TYPICAL_LIBS="$(call kit_libs,TT)" TILE_VIEWS=$(TILE_PLACED_VIEWS) NO_DRIVING_CELL=1 VIEW_CORNER=$$corner \
 			$(call run_layout,flow/road_tile/views_placed.tcl,$(TILE_PLACED_VIEWS)/$$corner.log) || exit 1; \
 	done
 
