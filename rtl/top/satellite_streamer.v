@@ -209,13 +209,21 @@ module satellite_streamer (
 
   assign sat_claim = 8'd0;
 
-  // Checks start once reset has reached this unit, because simulation starts
-  // every register at random.
+  // Checks start once reset has been held for four edges. Simulation starts
+  // every register at random, and the first three reset samples can be left
+  // over from that start.
+  reg [2:0] reset_edges = 3'd0;
   reg checking = 1'b0;
 
   always @(posedge clk) begin
-    if (!rst_n)
-      checking <= 1'b1;
+    if (!rst_n) begin
+      if (reset_edges != 3'd4)
+        reset_edges <= reset_edges + 3'd1;
+      if (reset_edges == 3'd3)
+        checking <= 1'b1;
+    end else begin
+      reset_edges <= 3'd0;
+    end
   end
 
   always @(posedge clk) begin
