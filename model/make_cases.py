@@ -3,6 +3,7 @@
 import argparse
 import random
 from dataclasses import dataclass, field
+from itertools import combinations
 from pathlib import Path
 
 from abelia_sc import (BEAT_WORDS, STRIP_DEPTH, STRIPS, Cluster, Config, Event, cluster_word,
@@ -318,6 +319,47 @@ def configuration(rng):
     for address, data in closing:
         write(address, data)
     stream.event(busy, tag=next(tag))
+
+    # New bin edges and a wider road table behind that event, three writes a beat and
+    # each followed at once by another write, then events that tell every entry
+    stream.flush()
+    previous = config.copy()
+    writes = []
+    for edge in range(7):
+        value = previous.edges[edge] + rng.choice([-6, -4, -2, 2, 4, 6])
+        writes.append((0x01 + edge, value))
+    for bin_index in range(8):
+        for distance in range(STRIPS):
+            near, far = previous.road[bin_index][distance]
+            near = min(near + rng.randint(1, 12), 120)
+            far = min(max(far, near) + rng.randint(1, 60), 255)
+            writes.append((road_address(bin_index, distance), road_data(near, far)))
+    rng.shuffle(writes)
+    for start in range(0, len(writes), 3):
+        for address, data in writes[start:start + 3]:
+            write(address, data)
+        write(0x08, config.window)
+        stream.flush()
+
+    table = [road_table_event(rng, config, bins) for bins in (range(4), range(4, 8))]
+    table.append(bin_edge_event(rng, config))
+    expected = [results_of(strips, config) for strips in table]
+    for bin_index in range(8):
+        for distance in range(STRIPS):
+            near, far = config.road[bin_index][distance]
+            for other in {previous.road[bin_index][distance], (near - 1, far), (near + 1, far),
+                          (near, far - 1), (near, far + 1)}:
+                altered = config.copy()
+                altered.road[bin_index][distance] = other
+                assert [results_of(strips, altered) for strips in table] != expected, \
+                    (bin_index, distance, other)
+    for edge in range(7):
+        for other in {previous.edges[edge], config.edges[edge] - 1, config.edges[edge] + 1}:
+            altered = config.copy()
+            altered.edges[edge] = other
+            assert [results_of(strips, altered) for strips in table] != expected, (edge, other)
+    for strips in table:
+        stream.event(strips, tag=next(tag))
     stream.flush()
     return [Segment(beats=stream.beats)]
 
@@ -335,6 +377,42 @@ def sixteen_seed_event_with_close_satellites(rng):
                      strip=rng.randrange(8)) for _ in range(60)]
     strips = sorted_strips(fill_event(rng, seeds + satellites + noise, 81))
     return strips, config.energy_bin(last.et)
+
+
+def road_table_event(rng, config, bins):
+    """One seed of each bin in strip 0, with satellites on both sides of every road bound."""
+    clusters = []
+    for rank, bin_index in enumerate(bins):
+        et = 30 if bin_index == 0 else config.edges[bin_index - 1] + 1
+        seed = Cluster(et=et, phi=300 + 1000 * rank, eta=250, strip=0)
+        clusters.append(seed)
+        for distance in range(STRIPS):
+            near, far = config.road[bin_index][distance]
+            # Satellites inside the positive road outweigh those outside it, so the positive
+            # sign wins and every change of either bound shows in its energy.
+            for offset, energy in ((far, rng.randint(12, 20)), (-near, rng.randint(12, 20)),
+                                   (far + 1, rng.randint(1, 4)), (-near - 1, rng.randint(1, 4))):
+                clusters.append(Cluster(et=energy, phi=seed.phi + offset,
+                                        eta=seed.eta + rng.randint(-config.window, config.window),
+                                        strip=distance))
+    return sorted_strips(clusters)
+
+
+def bin_edge_event(rng, config):
+    """Seeds on both sides of every bin edge, with satellites on the two bins' far bounds."""
+    clusters = []
+    for edge in range(7):
+        for side in range(2):
+            rank = 2 * edge + side
+            distance = 1 + rank % 2
+            seed = Cluster(et=config.edges[edge] - 1 + side, phi=150 + 280 * rank, eta=100,
+                           strip=0)
+            clusters.append(seed)
+            for bin_index in (edge, edge + 1):
+                far = config.road[bin_index][distance][1]
+                clusters.append(Cluster(et=rng.randint(5, 20), phi=seed.phi + far, eta=101,
+                                        strip=distance))
+    return sorted_strips(clusters)
 
 
 def reset(rng):
@@ -595,6 +673,20 @@ def short(rng):
                                           + [Cluster(500, 100, 100, offset)]))
             stream.end(next(tag))
         stream.flush()
+
+    # Two end markers in one beat, at every pair of positions, each on an idle input
+    for number, ends in enumerate(combinations(range(BEAT_WORDS), 2)):
+        strips = iter(rng.sample(range(STRIPS), 2))
+        words = []
+        for position in range(BEAT_WORDS):
+            if position in ends:
+                words.append(end_word(next(tag)))
+            elif position < ends[1]:
+                words.append(cluster_word(Cluster(rng.randint(21, 300), rng.randrange(4096),
+                                                  rng.randrange(512), next(strips))))
+            else:
+                words.append(idle_word())
+        stream.beat(words, earliest=3400 + 200 * number)
     return [Segment(beats=stream.beats)]
 
 

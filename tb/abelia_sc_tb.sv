@@ -12,6 +12,8 @@ module abelia_sc_tb;
   localparam int PROGRESS_LIMIT = 3000;
   localparam int INTERVAL_LIMIT = 48;
   localparam int LATENCY_LIMIT = 180;
+  // A half stays with its event for at least the 16 pick cycles after the end marker is taken.
+  localparam int HALF_HOLD_CYCLES = 16;
 
   // Output word fields
   localparam int LAST_BIT = 53;
@@ -108,6 +110,8 @@ module abelia_sc_tb;
   int boundary_count;
   int blocked_cycles;
   int ends_accepted;
+  int previous_end_cycle;
+  logic halves_closed;
   int events_out;
   int paced_event;
   logic released;
@@ -172,6 +176,14 @@ module abelia_sc_tb;
     if (reset_release >= 0 && cycle == reset_release + 3 && cl_ready !== 1'b1) begin
       fail("cl_ready still low three cycles after reset was released");
     end
+  endtask
+
+  // Input admission: two ended events fill both halves
+  task automatic check_admission();
+    if (halves_closed && cl_ready !== 1'b0) begin
+      fail("cl_ready high in the cycle after both halves were given to ended events");
+    end
+    halves_closed = 1'b0;
   endtask
 
   // Output handshake: a word that was not taken must stay
@@ -241,14 +253,24 @@ module abelia_sc_tb;
   task automatic take_beat();
     logic [255:0] data;
     logic has_end;
+    int ends;
     data = beat_data(beat_index);
     has_end = 1'b0;
+    ends = 0;
     for (int position = 0; position < 4; position++) begin
       if (data[64 * position + 38 +: 2] == 2'd2) begin
         end_cycles.push_back(cycle + 1);
         ends_accepted++;
+        ends++;
         has_end = 1'b1;
       end
+    end
+    if (ends >= 2
+        || (has_end && previous_end_cycle >= 0 && cycle - previous_end_cycle < HALF_HOLD_CYCLES)) begin
+      halves_closed = 1'b1;
+    end
+    if (has_end) begin
+      previous_end_cycle = cycle;
     end
     if (input_gaps) begin
       gap = ($urandom % 100 < 25) ? 1 + $urandom % 4 : 0;
@@ -350,6 +372,7 @@ module abelia_sc_tb;
         reset_left = beat_reset_cycles(beat_index);
         reset_first = cycle + 1;
         reset_release = -1;
+        previous_end_cycle = -1;
       end
     end
 
@@ -428,6 +451,8 @@ module abelia_sc_tb;
     boundary_count = 0;
     blocked_cycles = 0;
     ends_accepted = 0;
+    previous_end_cycle = -1;
+    halves_closed = 1'b0;
     events_out = 0;
     paced_event = -1;
     released = 1'b0;
@@ -457,6 +482,7 @@ module abelia_sc_tb;
       if (cycle >= 2) begin
         check_reset_window();
         check_held_word();
+        check_admission();
       end
       enter_segment();
 
