@@ -19,6 +19,13 @@ synthesize = rm -rf $(4) && mkdir -p $(4) && \
 	SYNTH_THREADS=$(7) PLATFORM_DIR=$(PLATFORM_DIR) \
 	$(SYNTHESIS) $(TOOLS_DIR)/synthesis.tcl > $(4)/synthesis.log 2>&1
 
+# $(call clock_tree_args,BUFFERS,SKEW,SLEW)
+# Options of the layout tool's tree builder: its cells, and bounds on the skew
+# and on the slew at the register pins, in the library's time unit. Without the
+# bound on skew it spends skew on data paths.
+clock_tree_args = -buf_list {$(1)} -sink_clustering_enable -repair_clock_nets \
+	-max_skew $(2) -max_slew $(3)
+
 # $(call run_layout,SCRIPT,LOG)
 # A Tcl script of OpenROAD commands on the layout tool.
 run_layout = $(LAYOUT) -exit $(1) > $(2) 2>&1
