@@ -45,4 +45,20 @@ export TILE_STRAP_OFFSET = 2.961
 export GPL_TIMING_DRIVEN = 1
 export PLACE_DENSITY_LB_ADDON = 0.08
 export SCAN_CHAINS = 4
+export SCAN_PORT_BUFFER = BUFx2_ASAP7_75t_R
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/scan_stitch.tcl
+
+# Clock tree
+# The tree's options stand in road_tile.mk. Repair waits until the constraints
+# have been read again with the tree in place (post_cts.tcl), because the port
+# budgets follow the mean clock arrival. The flow unsets SDC_FILE before this
+# stage, so the constraints travel under a name of their own.
+export PRE_CTS_TCL = $(TILE_FLOW_DIR)/clock_tree.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(TILE_FLOW_DIR)/post_cts.tcl
+export TILE_SDC_FILE = $(SDC_FILE)
+
+# Repair
+# A little hold slack is kept at FF, since hold inside a tile reads a few ps
+# worse in flat timing across the top than in the tile alone.
+export HOLD_SLACK_MARGIN = 5

@@ -1,15 +1,21 @@
-# Abstract and timing model of the placed tile, one corner a session
+# Abstract and timing model of the routed tile, one corner a session
 
 set corner $::env(VIEW_CORNER)
 set libs(slow) $::env(SLOW_LIBS)
 set libs(fast) $::env(FAST_LIBS)
+set libs(typical) $::env(TYPICAL_LIBS)
 foreach lib $libs($corner) {
     read_liberty $lib
 }
-read_db $::env(TILE_PLACED)
+read_db $::env(TILE_FINAL)
+
+# Constraints as after the tree, with the clock propagated, so that every
+# arc of the model holds the tile's own insertion delay.
+set ::clock_tree_built 1
 read_sdc $::env(TILE_SDC)
+set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+read_spef $::env(TILE_SPEF)
 
 # The model counts the clock from the tile's pin, with no source latency.
 set_clock_latency -source 0 [all_clocks]

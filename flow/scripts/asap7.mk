@@ -13,6 +13,7 @@ kit_libs = $(foreach vt,$(KIT_THRESHOLDS), \
 
 KIT_SLOW_LIBS = $(call kit_libs,SS)
 KIT_FAST_LIBS = $(call kit_libs,FF)
+KIT_TYPICAL_LIBS = $(call kit_libs,TT)
 KIT_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 	$(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
 	$(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \

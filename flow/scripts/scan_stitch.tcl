@@ -26,9 +26,28 @@ proc net_of {iterm name} {
     return $net
 }
 
-# Drive an output port from a net, taking out the tie cell that held it low
-# and keeping a port buffer where the flow put one.
-proc drive_port {bterm net} {
+# Port buffer
+# Scan ports are joined after the flow has buffered its ports, so each gets a
+# buffer of its own here, placed just inside the core below its pin and
+# legalized with the rest.
+proc port_buffer {bterm name} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $::env(SCAN_PORT_BUFFER)]
+    set buffer [odb::dbInst_create $block $master $name]
+    lassign [$bterm getFirstPinLocation] found x y
+    set core [$block getCoreArea]
+    set x [expr {max([$core xMin], min($x, [$core xMax] - [$master getWidth]))}]
+    set y [expr {max([$core yMin], min($y, [$core yMax] - [$master getHeight]))}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    return $buffer
+}
+
+# Drive an output port from a net, through the flow's port buffer where it
+# put one and through a new one otherwise, and take out the tie cell that
+# held the port low. The new buffer's name has no brackets, which extraction
+# would read as a bus bit and leave the nets on its pins unannotated.
+proc drive_port {bterm net name} {
     set port_net [$bterm getNet]
     set driver NULL
     foreach iterm [$port_net getITerms] {
@@ -42,26 +61,38 @@ proc drive_port {bterm net} {
     }
     if {$inst ne "NULL" && [string match BUF* [[$inst getMaster] getName]]} {
         set input [$inst findITerm A]
-        set old_net [$input getNet]
+        set tie_net [$input getNet]
         $input disconnect
         $input connect $net
     } else {
-        set old_net $port_net
-        $bterm disconnect
-        $bterm connect $net
+        set tie_net $port_net
+        if {$driver ne "NULL"} {
+            $driver disconnect
+        }
+        set buffer [port_buffer $bterm $name]
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $port_net
     }
-    set loads [llength [$old_net getBTerms]]
-    foreach iterm [$old_net getITerms] {
+
+    # Tie cell left without loads
+    if {$tie_net eq "NULL" || $tie_net eq $port_net} {
+        if {$driver ne "NULL" && [string match TIE* [[[$driver getInst] getMaster] getName]]} {
+            odb::dbInst_destroy [$driver getInst]
+        }
+        return
+    }
+    set loads [llength [$tie_net getBTerms]]
+    foreach iterm [$tie_net getITerms] {
         if {[$iterm isInputSignal]} {
             incr loads
         }
     }
-    set drivers [$old_net getITerms]
+    set drivers [$tie_net getITerms]
     if {$loads == 0 && [llength $drivers] == 1} {
         set tie [[lindex $drivers 0] getInst]
         if {[string match TIE* [[$tie getMaster] getName]]} {
             odb::dbInst_destroy $tie
-            odb::dbNet_destroy $old_net
+            odb::dbNet_destroy $tie_net
         }
     }
 }
@@ -98,11 +129,15 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     if {$scan_in eq "NULL" || $scan_out eq "NULL"} {
         utl::error FLW 912 "scan ports of chain $chain (bit $port) not found"
     }
-    set previous [$scan_in getNet]
-    if {$previous eq "NULL"} {
-        set previous [odb::dbNet_create $block "scan_in\[$port\]"]
-        $scan_in connect $previous
+    set port_net [$scan_in getNet]
+    if {$port_net eq "NULL"} {
+        set port_net [odb::dbNet_create $block "scan_in\[$port\]"]
+        $scan_in connect $port_net
     }
+    set buffer [port_buffer $scan_in "scan_in_${port}_buffer"]
+    [$buffer findITerm A] connect $port_net
+    set previous [odb::dbNet_create $block "scan_chain_${chain}_in"]
+    [$buffer findITerm Y] connect $previous
     set index 0
     foreach entry $order {
         set inst [lindex $entry 0]
@@ -114,6 +149,6 @@ for {set chain 0} {$chain < $chains} {incr chain} {
         set previous [net_of [$inst findITerm QN] "scan_chain_${chain}_$index"]
         incr index
     }
-    drive_port $scan_out $previous
+    drive_port $scan_out $previous "scan_out_${port}_buffer"
     utl::info FLW 913 "scan chain $chain: [llength $order] flops"
 }
