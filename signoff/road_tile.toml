@@ -36,3 +36,24 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# The top lands its vias on the tile's M5 straps every 9.6 um. Feeding the tile
+# every 20 um along each strap is the coarser case, so the drop along the
+# straps between landings is counted here with margin.
+[power]
+sources.VDD = [
+    ["M5", 3.789, 2.5], ["M5", 3.789, 22.5], ["M5", 3.789, 42.5], ["M5", 3.789, 62.5], ["M5", 3.789, 82.5],
+    ["M5", 9.189, 2.5], ["M5", 9.189, 22.5], ["M5", 9.189, 42.5], ["M5", 9.189, 62.5], ["M5", 9.189, 82.5],
+    ["M5", 14.589, 2.5], ["M5", 14.589, 22.5], ["M5", 14.589, 42.5], ["M5", 14.589, 62.5], ["M5", 14.589, 82.5],
+    ["M5", 19.989, 2.5], ["M5", 19.989, 22.5], ["M5", 19.989, 42.5], ["M5", 19.989, 62.5], ["M5", 19.989, 82.5],
+    ["M5", 25.389, 2.5], ["M5", 25.389, 22.5], ["M5", 25.389, 42.5], ["M5", 25.389, 62.5], ["M5", 25.389, 82.5],
+    ["M5", 30.789, 2.5], ["M5", 30.789, 22.5], ["M5", 30.789, 42.5], ["M5", 30.789, 62.5], ["M5", 30.789, 82.5],
+]
+sources.VSS = [
+    ["M5", 3.501, 2.5], ["M5", 3.501, 22.5], ["M5", 3.501, 42.5], ["M5", 3.501, 62.5], ["M5", 3.501, 82.5],
+    ["M5", 8.901, 2.5], ["M5", 8.901, 22.5], ["M5", 8.901, 42.5], ["M5", 8.901, 62.5], ["M5", 8.901, 82.5],
+    ["M5", 14.301, 2.5], ["M5", 14.301, 22.5], ["M5", 14.301, 42.5], ["M5", 14.301, 62.5], ["M5", 14.301, 82.5],
+    ["M5", 19.701, 2.5], ["M5", 19.701, 22.5], ["M5", 19.701, 42.5], ["M5", 19.701, 62.5], ["M5", 19.701, 82.5],
+    ["M5", 25.101, 2.5], ["M5", 25.101, 22.5], ["M5", 25.101, 42.5], ["M5", 25.101, 62.5], ["M5", 25.101, 82.5],
+    ["M5", 30.501, 2.5], ["M5", 30.501, 22.5], ["M5", 30.501, 42.5], ["M5", 30.501, 62.5], ["M5", 30.501, 82.5],
+]
