@@ -1,0 +1,15 @@
+name,figure,value
+road_tile,bench_interval_cycles,48
+road_tile,bench_latency_cycles,141
+road_tile,cell_area_um2,1768.6
+road_tile,core_area_um2,2815.54
+road_tile,die_area_um2,2944.14
+road_tile,excepted_endpoints,0
+road_tile,exceptions,2
+road_tile,hold_slack_ns,0.0065
+road_tile,period_ns,0.8888
+road_tile,power_mw,2.58683
+road_tile,setup_slack_ns,0.020469
+road_tile,synth_cells,10177
+road_tile,timed_endpoints,8766
+road_tile,wire_length_um,60457.9
