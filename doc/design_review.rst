@@ -17,14 +17,14 @@ Two picks in a row from one strip: SRAM read,    serious   Head and second entry
 eight-way compare and address setup need 940 to            registers per half; the picker compares          ``test=edges`` (sixteen seeds in one strip)
 1,050 ps against 888.8                                     registers only and each pick's read refills the
                                                            second entry one pick ahead
-Back-to-back 256-cluster events need 65 input    serious   The bound is stated in the specification (Event  ``test=workload`` and ``test=queued`` print
+Back-to-back 256-cluster events need 65 input    serious   The bound is stated in the specification (Event  ``test=workload`` and ``test=stall`` print
 cycles each, so 48 cannot show at the port                 timing, Slots). Full events are input-bound at   ``FIGURE interval_cycles``; ``test=full84``
                                                            65, inside the 84-cycle arrival spacing           runs full events at 84-cycle spacing
 Six lanes after the first count give a worst     serious   ``LANES`` stays 8; a tile off its size changes   ``FIGURE latency_cycles`` in every run with
 latency of 193 cycles                                      the planned size                                 ``sc_ready`` high
-Event N+1's first words are captured as heads    serious   One head bank per SRAM half                      ``test=back2back``, bit-exact against the
+Event N+1's first words are captured as heads    serious   One head bank per SRAM half                      ``test=back_to_back``, bit-exact against the
 during N's pick phase and replace N's heads                                                                 model
-At tile 15 the rank-15 seed arrives one cycle    serious   Seed register loads from the input port          ``test=back2back`` (sixteen seeds, satellites
+At tile 15 the rank-15 seed arrives one cycle    serious   Seed register loads from the input port          ``test=back_to_back`` (sixteen seeds, satellites
 before satellite beat 0, and at tile 0 the next            register; the result stage copies the old        in beat 0 near seed 15)
 seed arrives while the old result needs the old            seed's fields at the last beat
 seed
@@ -39,7 +39,7 @@ A beat [cluster, end, configuration, idle]       serious   A beat is handled in 
 deadlocks                                                  of a configuration word are written at once
 Clock from the west edge: 660 ps of insertion    serious   Clock pin mid-south, trunk on M6/M7 to the       Flat clock report per tile instance at SS
 against the 595 ps cap                                     central channel                                  and FF (first full pass)
-A half freed at its last read lets the next      minor     The half returns after its last beat is          ``test=back2back`` with full strips
+A half freed at its last read lets the next      minor     The half returns after its last beat is          ``test=back_to_back`` with full strips
 write reset the count that marks beat 31 valid             tagged; the stream keeps its own counts
 Drop along the tile's M5 straps between the      minor     Landings every 20 um or less; the tile's         Tile sign-off ``ir`` with those sources (first
 top's landings is counted at neither level                 sign-off is fed at the landing points            full pass)

@@ -1,9 +1,10 @@
 Tile sign-off
 =============
 
-The full sign-off of the routed tile passed on the RTL of commit 8f2e1e0 and
-the flow of commit 8a321c3 (the tile's layout was rebuilt from those files and
-came out identical to the one signed off). The run wrote the main figures to
+The full sign-off of the routed tile passed with the RTL of commit 8f2e1e0 and
+the flow of commit 8a321c3. The layout was built from the RTL of commit
+342cb6f, which differs from 8f2e1e0 only in the simulation-only start of the
+assertion checks, and a rebuild gave an identical DEF and views. The run wrote the main figures to
 ``runs/signoff.csv``. Its verdict lines::
 
    PASS  lock         2 of 2 items passed, 0 s
