@@ -69,6 +69,22 @@ tile-views-placed: $(TILE_PLACED_DEF) flow/road_tile/views_placed.tcl
 			$(call run_layout,flow/road_tile/views_placed.tcl,$(TILE_PLACED_VIEWS)/$$corner.log) || exit 1; \
 	done
 
+# Project checks, on the layouts that sign-off exported
+checks:
+	tclsh scripts/scan_shift.tcl road_tile
+	tclsh scripts/scan_shift.tcl abelia_sc
+	tools/xcheck.sh
+	sta -no_splash -exit scripts/flat_timing.tcl
+	tclsh scripts/slvt_share.tcl
+
+# Every level to GDS, its sign-off, then the project's checks
+signoff:
+	$(MAKE) tile-final tile-views
+	$(SIGNOFF) run signoff/road_tile.toml
+	$(MAKE) top-final
+	$(SIGNOFF) run signoff/abelia_sc.toml
+	$(MAKE) checks
+
 ci:
 	bash .ci/run
 

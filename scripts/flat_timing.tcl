@@ -48,6 +48,8 @@ set tile_spef(fast) [setting TILE_SPEF_FAST [setting TILE_SPEF build/signoff/roa
 set platform [setting PLATFORM_DIR [setting FLOW_HOME /opt/orfs/flow]/platforms/asap7]
 set kit_libs [file join $platform lib NLDM]
 
+puts "top: $top_netlist, $top_spef(slow) (SS), $top_spef(fast) (FF)"
+puts "tile: $tile_netlist, $tile_spef(slow) (SS), $tile_spef(fast) (FF)"
 set inputs [list $top_netlist $tile_netlist $top_spef(slow) $top_spef(fast) $tile_spef(slow) $tile_spef(fast) \
     constraints/abelia_sc.sdc]
 foreach path $inputs {
@@ -93,11 +95,23 @@ for {set index 0} {$index < $tiles} {incr index} {
 }
 
 # Parasitics
+# The timer keeps one set of parasitics for each corner, and a second
+# read_spef replaces the first, so the levels are joined into one file.
+set work build/checks/flat_timing
+file mkdir $work
 foreach corner {slow fast} {
-    read_spef -corner $corner $top_spef($corner)
-    foreach name $instances {
-        read_spef -corner $corner -path $name $tile_spef($corner)
+    set flat($corner) $work/$corner.spef
+    if {$corner eq "fast" && $top_spef(fast) eq $top_spef(slow) && $tile_spef(fast) eq $tile_spef(slow)} {
+        set flat(fast) $flat(slow)
+        continue
     }
+    if {[catch {exec python3 scripts/flat_spef.py $top_spef($corner) $tile_spef($corner) $flat($corner) {*}$instances} message]} {
+        verdict "parasitics at $corner" 0 "joining the levels failed: $message"
+        finish
+    }
+}
+foreach corner {slow fast} {
+    read_spef -corner $corner $flat($corner)
 }
 
 # Constraints
@@ -109,15 +123,21 @@ read_sdc constraints/abelia_sc.sdc
 set_propagated_clock [all_clocks]
 
 # Unannotated nets
-with_output_to_variable annotation {report_parasitic_annotation}
-if {[regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
-    verdict parasitics [expr {$unannotated < 100}] "$unannotated drivers without parasitics (ties and constants)"
-} else {
-    verdict parasitics 0 "annotation report not understood"
+# A few drivers of constants have no wires. More than 1% of the cells means
+# that a level's parasitics did not match its netlist.
+set cell_count [llength [get_cells -hierarchical *]]
+foreach corner {slow fast} {
+    with_output_to_variable annotation "report_parasitic_annotation -name $corner"
+    if {[regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+        verdict "parasitics at $corner" [expr {$unannotated <= 0.01 * $cell_count}] \
+            "$unannotated drivers of $cell_count cells without parasitics"
+    } else {
+        verdict "parasitics at $corner" 0 "annotation report not understood"
+    }
 }
 
 # Registers
-# Flops only; clock gates and the SRAMs are no flops.
+# Flops only, without the clock gates and SRAMs
 proc flops_of {pattern} {
     get_cells -quiet -filter "ref_name =~ SDF*" $pattern
 }
@@ -187,6 +207,20 @@ foreach name $instances {
     lappend all_flops {*}$flops($name)
 }
 
+proc column {value width} {
+    if {$value eq ""} {
+        return [format " %${width}s" -]
+    }
+    format " %${width}.1f" $value
+}
+
+proc described {value text} {
+    if {$value eq ""} {
+        return $text
+    }
+    format "%.1f ps" $value
+}
+
 set loop_count [llength $loop(u_tile_00)]
 set flop_count [llength $flops(u_tile_00)]
 set same 1
@@ -222,7 +256,7 @@ for {set index 0} {$index < $tiles} {incr index} {
 
     set row [format "%-10s" $name]
     foreach corner {slow fast} {
-        append row [expr {$slack($name,$corner) eq "" ? [format " %9s" none] : [format " %9.1f" $slack($name,$corner)]}]
+        append row [column $slack($name,$corner) 9]
     }
     foreach corner {slow fast} {
         if {$clock($name,$corner) eq ""} {
@@ -231,9 +265,7 @@ for {set index 0} {$index < $tiles} {incr index} {
             append row [format " %17s" [format "%.1f-%.1f" {*}$clock($name,$corner)]]
         }
     }
-    foreach value [list $hop_setup($name) $hop_hold($name)] {
-        append row [expr {$value eq "" ? [format " %11s" -] : [format " %11.1f" $value]}]
-    }
+    append row [column $hop_setup($name) 11] [column $hop_hold($name) 11]
     puts $row
 }
 puts ""
@@ -260,15 +292,22 @@ foreach name $instances {
     foreach corner {slow fast} {
         set value $slack($name,$corner)
         verdict "$name loop at $corner" [expr {$value ne "" && $value >= 0}] \
-            [expr {$value eq "" ? "no path to the accumulators" : [format "%.1f ps" $value]}]
+            [described $value "no path to the accumulators"]
         set range $clock($name,$corner)
-        verdict "$name insertion at $corner" [expr {$range ne "" && [lindex $range 1] <= $insertion_limit}] \
-            [expr {$range eq "" ? "no clock arrival" : [format "%.1f ps at most (%.0f allowed)" [lindex $range 1] $insertion_limit]}]
+        if {$range eq ""} {
+            verdict "$name insertion at $corner" 0 "no clock arrival"
+        } else {
+            verdict "$name insertion at $corner" [expr {[lindex $range 1] <= $insertion_limit}] \
+                [format "%.1f ps at most (%.0f allowed)" [lindex $range 1] $insertion_limit]
+        }
     }
     if {[lindex $instances end] ne $name} {
+        set value $hop_setup($name)
+        verdict "$name hop setup at slow" [expr {$value ne "" && $value >= 0}] \
+            [described $value "no path to the next tile"]
         set value $hop_hold($name)
         verdict "$name hop hold at fast" [expr {$value ne "" && $value >= 0}] \
-            [expr {$value eq "" ? "no path to the next tile" : [format "%.1f ps" $value]}]
+            [described $value "no path to the next tile"]
     }
 }
 foreach corner {slow fast} {

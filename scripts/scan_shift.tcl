@@ -4,7 +4,7 @@
 #
 # Usage: tclsh scripts/scan_shift.tcl road_tile [TILE_NETLIST]
 #        tclsh scripts/scan_shift.tcl abelia_sc [TOP_NETLIST [TILE_NETLIST]]
-# The netlists default to each level's final netlist from the flow.
+# The netlists default to each level's final netlist as sign-off exports it.
 
 set root [pwd]
 set flow_home /opt/orfs/flow
@@ -15,8 +15,8 @@ set threads 3
 if {[info exists ::env(CHECK_THREADS)]} {
     set threads $::env(CHECK_THREADS)
 }
-set tile_final build/road_tile/flow/results/asap7/road_tile/base/6_final.v
-set top_final build/abelia_sc/flow/results/asap7/abelia_sc/base/6_final.v
+set tile_final build/signoff/road_tile/layout/final.v
+set top_final build/signoff/abelia_sc/layout/final.v
 
 proc fail {message} {
     puts "FAIL $message"
@@ -48,8 +48,8 @@ file mkdir $work
 
 # Cell models
 # The kit's combinational models are used as they stand, without the UDP
-# tables at the end of one file. The kit ships them for RVT only, so each is
-# copied under the LVT and SLVT names too.
+# tables that some of the files end with. The kit ships them for RVT only,
+# so each is copied under the LVT and SLVT names too.
 set models {}
 foreach group {AO INVBUF OA SIMPLE} {
     set path [lindex [glob -nocomplain $flow_home/platforms/asap7/verilog/stdcell/asap7sc7p5t_${group}_RVT_TT_*.v] 0]
@@ -117,20 +117,25 @@ if {$tile_flops == 0 || $total == 0} {
 puts "scan flops: $detail, $total in all"
 
 # Build
-# The tile stays a module of its own, so that it is compiled once and not
-# sixteen times.
-set config [open [file join $work hierarchy.vlt] w]
-puts $config "`verilator_config"
-puts $config "no_inline -module \"road_tile\""
-close $config
+# At the top the tile is built once as a block of its own and placed sixteen
+# times. Flattened, the build took about 29 minutes against 6.
+set hierarchy {}
+if {$level eq "abelia_sc"} {
+    set config [open [file join $work hierarchy.vlt] w]
+    puts $config "`verilator_config"
+    puts $config "hier_block -module \"road_tile\""
+    close $config
+    set hierarchy [list --hierarchical [file join $work hierarchy.vlt]]
+}
 set longest [tcl::mathfunc::max {*}$lengths]
 set cycles [expr {2 * $longest + 512}]
 set build [list verilator --binary --timing -j $threads --Mdir [file join $work obj] \
     --top-module scan_shift_tb -GCHAINS=$chains -GCYCLES=$cycles +define+SCAN_TOP=$level \
     -Wno-fatal -Wno-lint -Wno-style -Wno-PINMISSING -Wno-SPECIFYIGN \
     --x-assign unique --x-initial unique \
-    [file join $work hierarchy.vlt] [file join $root tests scan_shift_tb.sv] [file join $work cells.v] {*}$sources]
+    {*}$hierarchy [file join $root tests scan_shift_tb.sv] [file join $work cells.v] {*}$sources]
 set started [clock seconds]
+file delete -force [file join $work obj]
 if {[catch {exec {*}$build > [file join $work build.log] 2>@1} message]} {
     fail "build failed, see [file join $work build.log]"
 }

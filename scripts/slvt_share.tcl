@@ -1,7 +1,7 @@
 # Share of SLVT cells in each partition, counted from its final netlist.
 #
 # Usage: tclsh scripts/slvt_share.tcl [LEVEL NETLIST ...]
-# Without arguments both levels' final netlists from the flow are read.
+# Without arguments both levels' final netlists, as sign-off exports them, are read.
 # Tap, fill and decap cells are left out of the count, and so are macros.
 
 set limit 32.0
@@ -9,8 +9,8 @@ set limit 32.0
 set levels $argv
 if {[llength $levels] == 0} {
     set levels {
-        road_tile build/road_tile/flow/results/asap7/road_tile/base/6_final.v
-        abelia_sc build/abelia_sc/flow/results/asap7/abelia_sc/base/6_final.v
+        road_tile build/signoff/road_tile/layout/final.v
+        abelia_sc build/signoff/abelia_sc/layout/final.v
     }
 }
 if {[llength $levels] % 2 != 0} {
@@ -39,6 +39,7 @@ foreach {level netlist} $levels {
     }
     set physical 0
     set macros 0
+    set slvt_flops 0
     set others {}
     foreach line [split $text \n] {
         if {![regexp {^\s*([A-Za-z_][A-Za-z0-9_]*)\s+(\\\S+|[A-Za-z_][A-Za-z0-9_$]*)\s*\(} $line -> master]} {
@@ -51,6 +52,9 @@ foreach {level netlist} $levels {
             incr physical
         } elseif {[regexp {_ASAP7_75t_(SL|L|R)$} $master -> vt]} {
             incr count($vt)
+            if {$vt eq "SL" && [regexp {^(SDF|DFF|ICG)} $master]} {
+                incr slvt_flops
+            }
         } elseif {$master in {road_tile fakeregfile_64x64}} {
             incr macros
         } else {
@@ -67,6 +71,9 @@ foreach {level netlist} $levels {
     }
     set share [expr {100.0 * $count(SL) / $cells}]
     puts [format "%-10s %7d %7d %7d %7d %8.1f%% %7d %8d" $level $cells $count(SL) $count(L) $count(R) $share $physical $macros]
+    if {$slvt_flops > 0} {
+        puts "note $level: $slvt_flops flops or clock gates are SLVT, which the leakage budget keeps to LVT and RVT"
+    }
     if {[llength $others] > 0} {
         puts "FAIL $level: [llength $others] instances of unknown masters, such as [lrange [lsort -unique $others] 0 4]"
         incr failures
