@@ -69,10 +69,11 @@ if {$mode eq "shift"} {
 }
 
 # Scan ports
-# The chains' ends carry nothing that the function reads, and the tiles'
-# models cannot see that a low scan_en blocks their chain inputs. Outside
-# shift mode their setup is left out, and their hold is kept.
+# The tiles' models cannot see that a low scan_en blocks their chain inputs,
+# so the chain inputs into the tiles are timed in every mode like any other
+# input, which keeps each of them bounded. The chain outputs carry nothing
+# that the function reads, so outside shift mode their setup is left out and
+# their hold is kept.
 if {$mode ne "shift"} {
-    set_false_path -setup -from [get_ports scan_in*]
     set_false_path -setup -to [get_ports scan_out*]
 }

@@ -62,3 +62,9 @@ from = ["scan_in"]
 to = ["u_tile_*.scan_in"]
 modes = ["func"]
 reason = "scan_in reaches only the tiles' scan inputs, which their scan muxes block while scan_en is 0 in functional mode"
+
+# Bump feed points, written by 'make top-bumps' (flow/abelia_sc/bumps.tcl)
+# from the final layout; regenerate them when the grid or the die changes.
+[power]
+sources.VDD = [["M9", 9.160, 10.160], ["M9", 9.160, 16.160], ["M9", 9.160, 22.160], ["M9", 15.160, 10.160], ["M9", 15.160, 16.160], ["M9", 15.160, 22.160], ["M9", 21.160, 10.160], ["M9", 21.160, 16.160], ["M9", 21.160, 22.160], ["M9", 69.160, 10.160], ["M9", 69.160, 16.160], ["M9", 69.160, 22.160], ["M9", 75.160, 10.160], ["M9", 75.160, 16.160], ["M9", 75.160, 22.160], ["M9", 81.160, 10.160], ["M9", 81.160, 16.160], ["M9", 81.160, 22.160], ["M9", 129.160, 10.160], ["M9", 129.160, 16.160], ["M9", 129.160, 22.160], ["M9", 135.160, 10.160], ["M9", 135.160, 16.160], ["M9", 135.160, 22.160], ["M9", 141.160, 10.160], ["M9", 141.160, 16.160], ["M9", 141.160, 22.160], ["M9", 189.160, 10.160], ["M9", 189.160, 16.160], ["M9", 189.160, 22.160], ["M9", 195.160, 10.160], ["M9", 195.160, 16.160], ["M9", 195.160, 22.160], ["M9", 201.160, 10.160], ["M9", 201.160, 16.160], ["M9", 201.160, 22.160], ["M9", 249.160, 10.160], ["M9", 249.160, 16.160], ["M9", 249.160, 22.160], ["M9", 255.160, 10.160], ["M9", 255.160, 16.160], ["M9", 255.160, 22.160], ["M9", 261.160, 10.160], ["M9", 261.160, 16.160], ["M9", 261.160, 22.160], ["M9", 309.160, 10.160], ["M9", 309.160, 16.160], ["M9", 309.160, 22.160], ["M9", 315.160, 10.160], ["M9", 315.160, 16.160], ["M9", 315.160, 22.160], ["M9", 321.160, 10.160], ["M9", 321.160, 16.160], ["M9", 321.160, 22.160], ["M9", 369.160, 10.160], ["M9", 369.160, 16.160], ["M9", 369.160, 22.160], ["M9", 375.160, 10.160], ["M9", 375.160, 16.160], ["M9", 375.160, 22.160], ["M9", 381.160, 10.160], ["M9", 381.160, 16.160], ["M9", 381.160, 22.160], ["M9", 39.160, 40.160], ["M9", 39.160, 46.160], ["M9", 39.160, 52.160], ["M9", 45.160, 40.160], ["M9", 45.160, 46.160], ["M9", 45.160, 52.160], ["M9", 51.160, 40.160], ["M9", 51.160, 46.160], ["M9", 51.160, 52.160], ["M9", 99.160, 40.160], ["M9", 99.160, 46.160], ["M9", 99.160, 52.160], ["M9", 105.160, 40.160], ["M9", 105.160, 46.160], ["M9", 105.160, 52.160], ["M9", 111.160, 40.160], ["M9", 111.160, 46.160], ["M9", 111.160, 52.160], ["M9", 159.160, 40.160], ["M9", 159.160, 46.160], ["M9", 159.160, 52.160], ["M9", 165.160, 40.160], ["M9", 165.160, 46.160], ["M9", 165.160, 52.160], ["M9", 171.160, 40.160], ["M9", 171.160, 46.160], ["M9", 171.160, 52.160], ["M9", 219.160, 40.160], ["M9", 219.160, 46.160], ["M9", 219.160, 52.160], ["M9", 225.160, 40.160], ["M9", 225.160, 46.160], ["M9", 225.160, 52.160], ["M9", 231.160, 40.160], ["M9", 231.160, 46.160], ["M9", 231.160, 52.160], ["M9", 279.160, 40.160], ["M9", 279.160, 46.160], ["M9", 279.160, 52.160], ["M9", 285.160, 40.160], ["M9", 285.160, 46.160], ["M9", 285.160, 52.160], ["M9", 291.160, 40.160], ["M9", 291.160, 46.160], ["M9", 291.160, 52.160], ["M9", 339.160, 40.160], ["M9", 339.160, 46.160], ["M9", 339.160, 52.160], ["M9", 345.160, 40.160], ["M9", 345.160, 46.160], ["M9", 345.160, 52.160], ["M9", 351.160, 40.160], ["M9", 351.160, 46.160], ["M9", 351.160, 52.160], ["M9", 399.160, 40.160], ["M9", 399.160, 46.160], ["M9", 399.160, 52.160], ["M9", 405.160, 40.160], ["M9", 405.160, 46.160], ["M9", 405.160, 52.160], ["M9", 411.160, 40.160], ["M9", 411.160, 46.160], ["M9", 411.160, 52.160], ["M9", 9.160, 70.160], ["M9", 9.160, 76.160], ["M9", 9.160, 82.160], ["M9", 15.160, 70.160], ["M9", 15.160, 76.160], ["M9", 15.160, 82.160], ["M9", 21.160, 70.160], ["M9", 21.160, 76.160], ["M9", 21.160, 82.160], ["M9", 69.160, 70.160], ["M9", 69.160, 76.160], ["M9", 69.160, 82.160], ["M9", 75.160, 70.160], ["M9", 75.160, 76.160], ["M9", 75.160, 82.160], ["M9", 81.160, 70.160], ["M9", 81.160, 76.160], ["M9", 81.160, 82.160], ["M9", 129.160, 70.160], ["M9", 129.160, 76.160], ["M9", 129.160, 82.160], ["M9", 135.160, 70.160], ["M9", 135.160, 76.160], ["M9", 135.160, 82.160], ["M9", 141.160, 70.160], ["M9", 141.160, 76.160], ["M9", 141.160, 82.160], ["M9", 189.160, 70.160], ["M9", 189.160, 76.160], ["M9", 189.160, 82.160], ["M9", 195.160, 70.160], ["M9", 195.160, 76.160], ["M9", 195.160, 82.160], ["M9", 201.160, 70.160], ["M9", 201.160, 76.160], ["M9", 201.160, 82.160], ["M9", 249.160, 70.160], ["M9", 249.160, 76.160], ["M9", 249.160, 82.160], ["M9", 255.160, 70.160], ["M9", 255.160, 76.160], ["M9", 255.160, 82.160], ["M9", 261.160, 70.160], ["M9", 261.160, 76.160], ["M9", 261.160, 82.160], ["M9", 309.160, 70.160], ["M9", 309.160, 76.160], ["M9", 309.160, 82.160], ["M9", 315.160, 70.160], ["M9", 315.160, 76.160], ["M9", 315.160, 82.160], ["M9", 321.160, 70.160], ["M9", 321.160, 76.160], ["M9", 321.160, 82.160], ["M9", 369.160, 70.160], ["M9", 369.160, 76.160], ["M9", 369.160, 82.160], ["M9", 375.160, 70.160], ["M9", 375.160, 76.160], ["M9", 375.160, 82.160], ["M9", 381.160, 70.160], ["M9", 381.160, 76.160], ["M9", 381.160, 82.160], ["M9", 39.160, 100.160], ["M9", 39.160, 106.160], ["M9", 39.160, 112.160], ["M9", 45.160, 100.160], ["M9", 45.160, 106.160], ["M9", 45.160, 112.160], ["M9", 51.160, 100.160], ["M9", 51.160, 106.160], ["M9", 51.160, 112.160], ["M9", 99.160, 100.160], ["M9", 99.160, 106.160], ["M9", 99.160, 112.160], ["M9", 105.160, 100.160], ["M9", 105.160, 106.160], ["M9", 105.160, 112.160], ["M9", 111.160, 100.160], ["M9", 111.160, 106.160], ["M9", 111.160, 112.160], ["M9", 159.160, 100.160], ["M9", 159.160, 106.160], ["M9", 159.160, 112.160], ["M9", 165.160, 100.160], ["M9", 165.160, 106.160], ["M9", 165.160, 112.160], ["M9", 171.160, 100.160], ["M9", 171.160, 106.160], ["M9", 171.160, 112.160], ["M9", 219.160, 100.160], ["M9", 219.160, 106.160], ["M9", 219.160, 112.160], ["M9", 225.160, 100.160], ["M9", 225.160, 106.160], ["M9", 225.160, 112.160], ["M9", 231.160, 100.160], ["M9", 231.160, 106.160], ["M9", 231.160, 112.160], ["M9", 279.160, 100.160], ["M9", 279.160, 106.160], ["M9", 279.160, 112.160], ["M9", 285.160, 100.160], ["M9", 285.160, 106.160], ["M9", 285.160, 112.160], ["M9", 291.160, 100.160], ["M9", 291.160, 106.160], ["M9", 291.160, 112.160], ["M9", 339.160, 100.160], ["M9", 339.160, 106.160], ["M9", 339.160, 112.160], ["M9", 345.160, 100.160], ["M9", 345.160, 106.160], ["M9", 345.160, 112.160], ["M9", 351.160, 100.160], ["M9", 351.160, 106.160], ["M9", 351.160, 112.160], ["M9", 399.160, 100.160], ["M9", 399.160, 106.160], ["M9", 399.160, 112.160], ["M9", 405.160, 100.160], ["M9", 405.160, 106.160], ["M9", 405.160, 112.160], ["M9", 411.160, 100.160], ["M9", 411.160, 106.160], ["M9", 411.160, 112.160], ["M9", 9.160, 130.160], ["M9", 9.160, 136.160], ["M9", 9.160, 142.160], ["M9", 15.160, 130.160], ["M9", 15.160, 136.160], ["M9", 15.160, 142.160], ["M9", 21.160, 130.160], ["M9", 21.160, 136.160], ["M9", 21.160, 142.160], ["M9", 69.160, 130.160], ["M9", 69.160, 136.160], ["M9", 69.160, 142.160], ["M9", 75.160, 130.160], ["M9", 75.160, 136.160], ["M9", 75.160, 142.160], ["M9", 81.160, 130.160], ["M9", 81.160, 136.160], ["M9", 81.160, 142.160], ["M9", 129.160, 130.160], ["M9", 129.160, 136.160], ["M9", 129.160, 142.160], ["M9", 135.160, 130.160], ["M9", 135.160, 136.160], ["M9", 135.160, 142.160], ["M9", 141.160, 130.160], ["M9", 141.160, 136.160], ["M9", 141.160, 142.160], ["M9", 189.160, 130.160], ["M9", 189.160, 136.160], ["M9", 189.160, 142.160], ["M9", 195.160, 130.160], ["M9", 195.160, 136.160], ["M9", 195.160, 142.160], ["M9", 201.160, 130.160], ["M9", 201.160, 136.160], ["M9", 201.160, 142.160], ["M9", 249.160, 130.160], ["M9", 249.160, 136.160], ["M9", 249.160, 142.160], ["M9", 255.160, 130.160], ["M9", 255.160, 136.160], ["M9", 255.160, 142.160], ["M9", 261.160, 130.160], ["M9", 261.160, 136.160], ["M9", 261.160, 142.160], ["M9", 309.160, 130.160], ["M9", 309.160, 136.160], ["M9", 309.160, 142.160], ["M9", 315.160, 130.160], ["M9", 315.160, 136.160], ["M9", 315.160, 142.160], ["M9", 321.160, 130.160], ["M9", 321.160, 136.160], ["M9", 321.160, 142.160], ["M9", 369.160, 130.160], ["M9", 369.160, 136.160], ["M9", 369.160, 142.160], ["M9", 375.160, 130.160], ["M9", 375.160, 136.160], ["M9", 375.160, 142.160], ["M9", 381.160, 130.160], ["M9", 381.160, 136.160], ["M9", 381.160, 142.160], ["M9", 39.160, 160.160], ["M9", 39.160, 166.160], ["M9", 39.160, 172.160], ["M9", 45.160, 160.160], ["M9", 45.160, 166.160], ["M9", 45.160, 172.160], ["M9", 51.160, 160.160], ["M9", 51.160, 166.160], ["M9", 51.160, 172.160], ["M9", 99.160, 160.160], ["M9", 99.160, 166.160], ["M9", 99.160, 172.160], ["M9", 105.160, 160.160], ["M9", 105.160, 166.160], ["M9", 105.160, 172.160], ["M9", 111.160, 160.160], ["M9", 111.160, 166.160], ["M9", 111.160, 172.160], ["M9", 159.160, 160.160], ["M9", 159.160, 166.160], ["M9", 159.160, 172.160], ["M9", 165.160, 160.160], ["M9", 165.160, 166.160], ["M9", 165.160, 172.160], ["M9", 171.160, 160.160], ["M9", 171.160, 166.160], ["M9", 171.160, 172.160], ["M9", 219.160, 160.160], ["M9", 219.160, 166.160], ["M9", 219.160, 172.160], ["M9", 225.160, 160.160], ["M9", 225.160, 166.160], ["M9", 225.160, 172.160], ["M9", 231.160, 160.160], ["M9", 231.160, 166.160], ["M9", 231.160, 172.160], ["M9", 279.160, 160.160], ["M9", 279.160, 166.160], ["M9", 279.160, 172.160], ["M9", 285.160, 160.160], ["M9", 285.160, 166.160], ["M9", 285.160, 172.160], ["M9", 291.160, 160.160], ["M9", 291.160, 166.160], ["M9", 291.160, 172.160], ["M9", 339.160, 160.160], ["M9", 339.160, 166.160], ["M9", 339.160, 172.160], ["M9", 345.160, 160.160], ["M9", 345.160, 166.160], ["M9", 345.160, 172.160], ["M9", 351.160, 160.160], ["M9", 351.160, 166.160], ["M9", 351.160, 172.160], ["M9", 399.160, 160.160], ["M9", 399.160, 166.160], ["M9", 399.160, 172.160], ["M9", 405.160, 160.160], ["M9", 405.160, 166.160], ["M9", 405.160, 172.160], ["M9", 411.160, 160.160], ["M9", 411.160, 166.160], ["M9", 411.160, 172.160]]
+sources.VSS = [["M9", 36.160, 10.160], ["M9", 36.160, 16.160], ["M9", 36.160, 22.160], ["M9", 42.160, 10.160], ["M9", 42.160, 16.160], ["M9", 42.160, 22.160], ["M9", 48.160, 10.160], ["M9", 48.160, 16.160], ["M9", 48.160, 22.160], ["M9", 54.160, 10.160], ["M9", 54.160, 16.160], ["M9", 54.160, 22.160], ["M9", 96.160, 10.160], ["M9", 96.160, 16.160], ["M9", 96.160, 22.160], ["M9", 102.160, 10.160], ["M9", 102.160, 16.160], ["M9", 102.160, 22.160], ["M9", 108.160, 10.160], ["M9", 108.160, 16.160], ["M9", 108.160, 22.160], ["M9", 114.160, 10.160], ["M9", 114.160, 16.160], ["M9", 114.160, 22.160], ["M9", 156.160, 10.160], ["M9", 156.160, 16.160], ["M9", 156.160, 22.160], ["M9", 162.160, 10.160], ["M9", 162.160, 16.160], ["M9", 162.160, 22.160], ["M9", 168.160, 10.160], ["M9", 168.160, 16.160], ["M9", 168.160, 22.160], ["M9", 174.160, 10.160], ["M9", 174.160, 16.160], ["M9", 174.160, 22.160], ["M9", 216.160, 10.160], ["M9", 216.160, 16.160], ["M9", 216.160, 22.160], ["M9", 222.160, 10.160], ["M9", 222.160, 16.160], ["M9", 222.160, 22.160], ["M9", 228.160, 10.160], ["M9", 228.160, 16.160], ["M9", 228.160, 22.160], ["M9", 234.160, 10.160], ["M9", 234.160, 16.160], ["M9", 234.160, 22.160], ["M9", 276.160, 10.160], ["M9", 276.160, 16.160], ["M9", 276.160, 22.160], ["M9", 282.160, 10.160], ["M9", 282.160, 16.160], ["M9", 282.160, 22.160], ["M9", 288.160, 10.160], ["M9", 288.160, 16.160], ["M9", 288.160, 22.160], ["M9", 294.160, 10.160], ["M9", 294.160, 16.160], ["M9", 294.160, 22.160], ["M9", 336.160, 10.160], ["M9", 336.160, 16.160], ["M9", 336.160, 22.160], ["M9", 342.160, 10.160], ["M9", 342.160, 16.160], ["M9", 342.160, 22.160], ["M9", 348.160, 10.160], ["M9", 348.160, 16.160], ["M9", 348.160, 22.160], ["M9", 354.160, 10.160], ["M9", 354.160, 16.160], ["M9", 354.160, 22.160], ["M9", 396.160, 10.160], ["M9", 396.160, 16.160], ["M9", 396.160, 22.160], ["M9", 402.160, 10.160], ["M9", 402.160, 16.160], ["M9", 402.160, 22.160], ["M9", 408.160, 10.160], ["M9", 408.160, 16.160], ["M9", 408.160, 22.160], ["M9", 414.160, 10.160], ["M9", 414.160, 16.160], ["M9", 414.160, 22.160], ["M9", 6.160, 40.160], ["M9", 6.160, 46.160], ["M9", 6.160, 52.160], ["M9", 12.160, 40.160], ["M9", 12.160, 46.160], ["M9", 12.160, 52.160], ["M9", 18.160, 40.160], ["M9", 18.160, 46.160], ["M9", 18.160, 52.160], ["M9", 24.160, 40.160], ["M9", 24.160, 46.160], ["M9", 24.160, 52.160], ["M9", 66.160, 40.160], ["M9", 66.160, 46.160], ["M9", 66.160, 52.160], ["M9", 72.160, 40.160], ["M9", 72.160, 46.160], ["M9", 72.160, 52.160], ["M9", 78.160, 40.160], ["M9", 78.160, 46.160], ["M9", 78.160, 52.160], ["M9", 84.160, 40.160], ["M9", 84.160, 46.160], ["M9", 84.160, 52.160], ["M9", 126.160, 40.160], ["M9", 126.160, 46.160], ["M9", 126.160, 52.160], ["M9", 132.160, 40.160], ["M9", 132.160, 46.160], ["M9", 132.160, 52.160], ["M9", 138.160, 40.160], ["M9", 138.160, 46.160], ["M9", 138.160, 52.160], ["M9", 144.160, 40.160], ["M9", 144.160, 46.160], ["M9", 144.160, 52.160], ["M9", 186.160, 40.160], ["M9", 186.160, 46.160], ["M9", 186.160, 52.160], ["M9", 192.160, 40.160], ["M9", 192.160, 46.160], ["M9", 192.160, 52.160], ["M9", 198.160, 40.160], ["M9", 198.160, 46.160], ["M9", 198.160, 52.160], ["M9", 204.160, 40.160], ["M9", 204.160, 46.160], ["M9", 204.160, 52.160], ["M9", 246.160, 40.160], ["M9", 246.160, 46.160], ["M9", 246.160, 52.160], ["M9", 252.160, 40.160], ["M9", 252.160, 46.160], ["M9", 252.160, 52.160], ["M9", 258.160, 40.160], ["M9", 258.160, 46.160], ["M9", 258.160, 52.160], ["M9", 264.160, 40.160], ["M9", 264.160, 46.160], ["M9", 264.160, 52.160], ["M9", 306.160, 40.160], ["M9", 306.160, 46.160], ["M9", 306.160, 52.160], ["M9", 312.160, 40.160], ["M9", 312.160, 46.160], ["M9", 312.160, 52.160], ["M9", 318.160, 40.160], ["M9", 318.160, 46.160], ["M9", 318.160, 52.160], ["M9", 324.160, 40.160], ["M9", 324.160, 46.160], ["M9", 324.160, 52.160], ["M9", 366.160, 40.160], ["M9", 366.160, 46.160], ["M9", 366.160, 52.160], ["M9", 372.160, 40.160], ["M9", 372.160, 46.160], ["M9", 372.160, 52.160], ["M9", 378.160, 40.160], ["M9", 378.160, 46.160], ["M9", 378.160, 52.160], ["M9", 384.160, 40.160], ["M9", 384.160, 46.160], ["M9", 384.160, 52.160], ["M9", 36.160, 70.160], ["M9", 36.160, 76.160], ["M9", 36.160, 82.160], ["M9", 42.160, 70.160], ["M9", 42.160, 76.160], ["M9", 42.160, 82.160], ["M9", 48.160, 70.160], ["M9", 48.160, 76.160], ["M9", 48.160, 82.160], ["M9", 54.160, 70.160], ["M9", 54.160, 76.160], ["M9", 54.160, 82.160], ["M9", 96.160, 70.160], ["M9", 96.160, 76.160], ["M9", 96.160, 82.160], ["M9", 102.160, 70.160], ["M9", 102.160, 76.160], ["M9", 102.160, 82.160], ["M9", 108.160, 70.160], ["M9", 108.160, 76.160], ["M9", 108.160, 82.160], ["M9", 114.160, 70.160], ["M9", 114.160, 76.160], ["M9", 114.160, 82.160], ["M9", 156.160, 70.160], ["M9", 156.160, 76.160], ["M9", 156.160, 82.160], ["M9", 162.160, 70.160], ["M9", 162.160, 76.160], ["M9", 162.160, 82.160], ["M9", 168.160, 70.160], ["M9", 168.160, 76.160], ["M9", 168.160, 82.160], ["M9", 174.160, 70.160], ["M9", 174.160, 76.160], ["M9", 174.160, 82.160], ["M9", 216.160, 70.160], ["M9", 216.160, 76.160], ["M9", 216.160, 82.160], ["M9", 222.160, 70.160], ["M9", 222.160, 76.160], ["M9", 222.160, 82.160], ["M9", 228.160, 70.160], ["M9", 228.160, 76.160], ["M9", 228.160, 82.160], ["M9", 234.160, 70.160], ["M9", 234.160, 76.160], ["M9", 234.160, 82.160], ["M9", 276.160, 70.160], ["M9", 276.160, 76.160], ["M9", 276.160, 82.160], ["M9", 282.160, 70.160], ["M9", 282.160, 76.160], ["M9", 282.160, 82.160], ["M9", 288.160, 70.160], ["M9", 288.160, 76.160], ["M9", 288.160, 82.160], ["M9", 294.160, 70.160], ["M9", 294.160, 76.160], ["M9", 294.160, 82.160], ["M9", 336.160, 70.160], ["M9", 336.160, 76.160], ["M9", 336.160, 82.160], ["M9", 342.160, 70.160], ["M9", 342.160, 76.160], ["M9", 342.160, 82.160], ["M9", 348.160, 70.160], ["M9", 348.160, 76.160], ["M9", 348.160, 82.160], ["M9", 354.160, 70.160], ["M9", 354.160, 76.160], ["M9", 354.160, 82.160], ["M9", 396.160, 70.160], ["M9", 396.160, 76.160], ["M9", 396.160, 82.160], ["M9", 402.160, 70.160], ["M9", 402.160, 76.160], ["M9", 402.160, 82.160], ["M9", 408.160, 70.160], ["M9", 408.160, 76.160], ["M9", 408.160, 82.160], ["M9", 414.160, 70.160], ["M9", 414.160, 76.160], ["M9", 414.160, 82.160], ["M9", 6.160, 100.160], ["M9", 6.160, 106.160], ["M9", 6.160, 112.160], ["M9", 12.160, 100.160], ["M9", 12.160, 106.160], ["M9", 12.160, 112.160], ["M9", 18.160, 100.160], ["M9", 18.160, 106.160], ["M9", 18.160, 112.160], ["M9", 24.160, 100.160], ["M9", 24.160, 106.160], ["M9", 24.160, 112.160], ["M9", 66.160, 100.160], ["M9", 66.160, 106.160], ["M9", 66.160, 112.160], ["M9", 72.160, 100.160], ["M9", 72.160, 106.160], ["M9", 72.160, 112.160], ["M9", 78.160, 100.160], ["M9", 78.160, 106.160], ["M9", 78.160, 112.160], ["M9", 84.160, 100.160], ["M9", 84.160, 106.160], ["M9", 84.160, 112.160], ["M9", 126.160, 100.160], ["M9", 126.160, 106.160], ["M9", 126.160, 112.160], ["M9", 132.160, 100.160], ["M9", 132.160, 106.160], ["M9", 132.160, 112.160], ["M9", 138.160, 100.160], ["M9", 138.160, 106.160], ["M9", 138.160, 112.160], ["M9", 144.160, 100.160], ["M9", 144.160, 106.160], ["M9", 144.160, 112.160], ["M9", 186.160, 100.160], ["M9", 186.160, 106.160], ["M9", 186.160, 112.160], ["M9", 192.160, 100.160], ["M9", 192.160, 106.160], ["M9", 192.160, 112.160], ["M9", 198.160, 100.160], ["M9", 198.160, 106.160], ["M9", 198.160, 112.160], ["M9", 204.160, 100.160], ["M9", 204.160, 106.160], ["M9", 204.160, 112.160], ["M9", 246.160, 100.160], ["M9", 246.160, 106.160], ["M9", 246.160, 112.160], ["M9", 252.160, 100.160], ["M9", 252.160, 106.160], ["M9", 252.160, 112.160], ["M9", 258.160, 100.160], ["M9", 258.160, 106.160], ["M9", 258.160, 112.160], ["M9", 264.160, 100.160], ["M9", 264.160, 106.160], ["M9", 264.160, 112.160], ["M9", 306.160, 100.160], ["M9", 306.160, 106.160], ["M9", 306.160, 112.160], ["M9", 312.160, 100.160], ["M9", 312.160, 106.160], ["M9", 312.160, 112.160], ["M9", 318.160, 100.160], ["M9", 318.160, 106.160], ["M9", 318.160, 112.160], ["M9", 324.160, 100.160], ["M9", 324.160, 106.160], ["M9", 324.160, 112.160], ["M9", 366.160, 100.160], ["M9", 366.160, 106.160], ["M9", 366.160, 112.160], ["M9", 372.160, 100.160], ["M9", 372.160, 106.160], ["M9", 372.160, 112.160], ["M9", 378.160, 100.160], ["M9", 378.160, 106.160], ["M9", 378.160, 112.160], ["M9", 384.160, 100.160], ["M9", 384.160, 106.160], ["M9", 384.160, 112.160], ["M9", 36.160, 130.160], ["M9", 36.160, 136.160], ["M9", 36.160, 142.160], ["M9", 42.160, 130.160], ["M9", 42.160, 136.160], ["M9", 42.160, 142.160], ["M9", 48.160, 130.160], ["M9", 48.160, 136.160], ["M9", 48.160, 142.160], ["M9", 54.160, 130.160], ["M9", 54.160, 136.160], ["M9", 54.160, 142.160], ["M9", 96.160, 130.160], ["M9", 96.160, 136.160], ["M9", 96.160, 142.160], ["M9", 102.160, 130.160], ["M9", 102.160, 136.160], ["M9", 102.160, 142.160], ["M9", 108.160, 130.160], ["M9", 108.160, 136.160], ["M9", 108.160, 142.160], ["M9", 114.160, 130.160], ["M9", 114.160, 136.160], ["M9", 114.160, 142.160], ["M9", 156.160, 130.160], ["M9", 156.160, 136.160], ["M9", 156.160, 142.160], ["M9", 162.160, 130.160], ["M9", 162.160, 136.160], ["M9", 162.160, 142.160], ["M9", 168.160, 130.160], ["M9", 168.160, 136.160], ["M9", 168.160, 142.160], ["M9", 174.160, 130.160], ["M9", 174.160, 136.160], ["M9", 174.160, 142.160], ["M9", 216.160, 130.160], ["M9", 216.160, 136.160], ["M9", 216.160, 142.160], ["M9", 222.160, 130.160], ["M9", 222.160, 136.160], ["M9", 222.160, 142.160], ["M9", 228.160, 130.160], ["M9", 228.160, 136.160], ["M9", 228.160, 142.160], ["M9", 234.160, 130.160], ["M9", 234.160, 136.160], ["M9", 234.160, 142.160], ["M9", 276.160, 130.160], ["M9", 276.160, 136.160], ["M9", 276.160, 142.160], ["M9", 282.160, 130.160], ["M9", 282.160, 136.160], ["M9", 282.160, 142.160], ["M9", 288.160, 130.160], ["M9", 288.160, 136.160], ["M9", 288.160, 142.160], ["M9", 294.160, 130.160], ["M9", 294.160, 136.160], ["M9", 294.160, 142.160], ["M9", 336.160, 130.160], ["M9", 336.160, 136.160], ["M9", 336.160, 142.160], ["M9", 342.160, 130.160], ["M9", 342.160, 136.160], ["M9", 342.160, 142.160], ["M9", 348.160, 130.160], ["M9", 348.160, 136.160], ["M9", 348.160, 142.160], ["M9", 354.160, 130.160], ["M9", 354.160, 136.160], ["M9", 354.160, 142.160], ["M9", 396.160, 130.160], ["M9", 396.160, 136.160], ["M9", 396.160, 142.160], ["M9", 402.160, 130.160], ["M9", 402.160, 136.160], ["M9", 402.160, 142.160], ["M9", 408.160, 130.160], ["M9", 408.160, 136.160], ["M9", 408.160, 142.160], ["M9", 414.160, 130.160], ["M9", 414.160, 136.160], ["M9", 414.160, 142.160], ["M9", 6.160, 160.160], ["M9", 6.160, 166.160], ["M9", 6.160, 172.160], ["M9", 12.160, 160.160], ["M9", 12.160, 166.160], ["M9", 12.160, 172.160], ["M9", 18.160, 160.160], ["M9", 18.160, 166.160], ["M9", 18.160, 172.160], ["M9", 24.160, 160.160], ["M9", 24.160, 166.160], ["M9", 24.160, 172.160], ["M9", 66.160, 160.160], ["M9", 66.160, 166.160], ["M9", 66.160, 172.160], ["M9", 72.160, 160.160], ["M9", 72.160, 166.160], ["M9", 72.160, 172.160], ["M9", 78.160, 160.160], ["M9", 78.160, 166.160], ["M9", 78.160, 172.160], ["M9", 84.160, 160.160], ["M9", 84.160, 166.160], ["M9", 84.160, 172.160], ["M9", 126.160, 160.160], ["M9", 126.160, 166.160], ["M9", 126.160, 172.160], ["M9", 132.160, 160.160], ["M9", 132.160, 166.160], ["M9", 132.160, 172.160], ["M9", 138.160, 160.160], ["M9", 138.160, 166.160], ["M9", 138.160, 172.160], ["M9", 144.160, 160.160], ["M9", 144.160, 166.160], ["M9", 144.160, 172.160], ["M9", 186.160, 160.160], ["M9", 186.160, 166.160], ["M9", 186.160, 172.160], ["M9", 192.160, 160.160], ["M9", 192.160, 166.160], ["M9", 192.160, 172.160], ["M9", 198.160, 160.160], ["M9", 198.160, 166.160], ["M9", 198.160, 172.160], ["M9", 204.160, 160.160], ["M9", 204.160, 166.160], ["M9", 204.160, 172.160], ["M9", 246.160, 160.160], ["M9", 246.160, 166.160], ["M9", 246.160, 172.160], ["M9", 252.160, 160.160], ["M9", 252.160, 166.160], ["M9", 252.160, 172.160], ["M9", 258.160, 160.160], ["M9", 258.160, 166.160], ["M9", 258.160, 172.160], ["M9", 264.160, 160.160], ["M9", 264.160, 166.160], ["M9", 264.160, 172.160], ["M9", 306.160, 160.160], ["M9", 306.160, 166.160], ["M9", 306.160, 172.160], ["M9", 312.160, 160.160], ["M9", 312.160, 166.160], ["M9", 312.160, 172.160], ["M9", 318.160, 160.160], ["M9", 318.160, 166.160], ["M9", 318.160, 172.160], ["M9", 324.160, 160.160], ["M9", 324.160, 166.160], ["M9", 324.160, 172.160], ["M9", 366.160, 160.160], ["M9", 366.160, 166.160], ["M9", 366.160, 172.160], ["M9", 372.160, 160.160], ["M9", 372.160, 166.160], ["M9", 372.160, 172.160], ["M9", 378.160, 160.160], ["M9", 378.160, 166.160], ["M9", 378.160, 172.160], ["M9", 384.160, 160.160], ["M9", 384.160, 166.160], ["M9", 384.160, 172.160]]

@@ -1,5 +1,5 @@
-# Abelia-SC top: synthesis with the tile as a Liberty cell, floorplan and
-# placement, report and picture
+# Abelia-SC top: synthesis with the tile as a Liberty cell, floorplan,
+# placement, clock tree, routing, the final layout and its ECO
 #
 # Needs tools/tools.mk and flow/scripts/asap7.mk included first.
 
@@ -21,23 +21,43 @@ TOP_RESULTS = $(TOP_BUILD)/flow/results/asap7/abelia_sc/base
 TOP_LOGS = $(TOP_BUILD)/flow/logs/asap7/abelia_sc/base
 TOP_PLACED = $(TOP_RESULTS)/3_6_place_repair_timing.odb
 TOP_PLACED_DEF = $(TOP_BUILD)/abelia_sc_placed.def
+TOP_CTS = $(TOP_RESULTS)/4_cts.odb
+TOP_ROUTED = $(TOP_RESULTS)/5_route.odb
+TOP_FINAL = $(TOP_RESULTS)/6_final.odb
+TOP_FINAL_DEF = $(TOP_BUILD)/abelia_sc_final.def
+TOP_GDS = $(TOP_BUILD)/abelia_sc.gds
+TOP_ECO = $(TOP_BUILD)/eco
 
 TOP_ENV = PLATFORM_DIR=$(PLATFORM_DIR) \
 	SLOW_LIBS="$(TOP_SLOW_LIBS)" FAST_LIBS="$(TOP_FAST_LIBS)" \
 	TECH_LEF=$(firstword $(KIT_LEFS)) \
 	CELL_LEFS="$(wordlist 2,$(words $(KIT_LEFS)),$(KIT_LEFS)) $(TOP_MACRO_LEFS)" \
 	TOP_SDC=$(TOP_SDC) TOP_PLACED=$(TOP_PLACED) TOP_PLACED_DEF=$(TOP_PLACED_DEF) \
-	TOP_PICTURE=$(TOP_BUILD)/abelia_sc_placed.png
+	TOP_FINAL_DEF=$(TOP_FINAL_DEF)
 
+# Clock tree
+# LVT buffers below the hand-built trunk and tile tree, a balanced register
+# tree (no skew on purpose, so repair keeps it), and the slew at the register
+# pins near the 60 ps that sign-off allows at TT.
+TOP_CLOCK_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+TOP_CLOCK_SKEW = 0
+TOP_CLOCK_SLEW = 60
+
+# The platform sets its own tracks script over the design's, so the top's
+# (tracks.tcl) goes on the command line, as the cells kept out of repair do.
 TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(abspath flow/abelia_sc/config.mk) \
 	WORK_HOME=$(abspath $(TOP_BUILD)/flow) \
 	NUM_CORES=$(TOP_THREADS) \
 	DONT_USE_CELLS="$(KIT_FLOW_DONT_USE)" \
 	TOP_NETLIST=$(abspath $(TOP_NETLIST)) \
-	TOP_TILE_VIEWS=$(abspath $(TOP_TILE_VIEWS))
+	TOP_TILE_VIEWS=$(abspath $(TOP_TILE_VIEWS)) \
+	TOP_TILE_GDS=$(abspath $(TILE_GDS)) \
+	MAKE_TRACKS=$(abspath flow/abelia_sc/tracks.tcl) \
+	CTS_ARGS="$(call clock_tree_args,$(TOP_CLOCK_BUFFERS),$(TOP_CLOCK_SKEW),$(TOP_CLOCK_SLEW))"
 
-.PHONY: top-synth top-floorplan top-place top-report top-picture
+.PHONY: top-synth top-floorplan top-place top-report top-picture top-cts top-clock-report \
+	top-route top-final top-final-report top-routed-picture top-eco top-bumps
 
 # Synthesis
 top-synth: $(TOP_NETLIST)
@@ -58,8 +78,11 @@ $(TOP_RESULTS)/1_2_yosys.v: $(TOP_NETLIST) $(TOP_SDC)
 top-floorplan: $(TOP_RESULTS)/1_2_yosys.v
 	$(TOP_FLOW) do-1_synth do-floorplan
 
+# The clock tree starts from 3_place.odb, so the repaired placement takes
+# that name.
 top-place: top-floorplan
 	$(TOP_FLOW) do-place do-3_6_place_repair_timing
+	cp $(TOP_PLACED) $(TOP_RESULTS)/3_place.odb
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) top-report top-picture
 
 # Placed timing, utilization and the DEF for sign-off
@@ -69,4 +92,67 @@ top-report:
 
 # Picture of the placed top
 top-picture:
-	$(TOP_ENV) QT_QPA_PLATFORM=offscreen openroad -exit flow/abelia_sc/picture.tcl > $(TOP_BUILD)/picture.log 2>&1
+	$(TOP_ENV) PICTURE_DEF=$(TOP_PLACED_DEF) PICTURE=$(TOP_BUILD)/abelia_sc_placed.png QT_QPA_PLATFORM=offscreen \
+		openroad -exit flow/abelia_sc/picture.tcl > $(TOP_BUILD)/picture.log 2>&1
+
+# Clock tree and repair after it, then insertion and spread at SS and FF
+top_clock_report = for corner in slow fast; do \
+		$(TOP_ENV) REPORT_CORNER=$$corner REPORT_DB=$(1) $(if $(3),REPORT_SPEF=$(3)) \
+			$(call run_layout,flow/abelia_sc/clock_report.tcl,$(TOP_LOGS)/$(2)_clock_$$corner.log) || exit 1; \
+		grep -E '^(top registers|SRAM clock|tile |u_tile|clock at|chain hops|streamer|collector|port registers|worst)' \
+			$(TOP_LOGS)/$(2)_clock_$$corner.log; \
+	done
+
+top-cts:
+	$(TOP_FLOW) do-cts
+	$(call top_clock_report,$(TOP_CTS),4)
+
+# Global and detailed routing, and filler cells
+top-route:
+	$(TOP_FLOW) do-route
+
+# Final database, extraction, and the GDS merged with the tile's
+top-final:
+	$(TOP_FLOW) do-finish do-gds
+	cp $(TOP_RESULTS)/6_final.def $(TOP_FINAL_DEF)
+	cp $(TOP_RESULTS)/6_final.gds $(TOP_GDS)
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) top-final-report top-routed-picture
+
+top-final-report:
+	$(call top_clock_report,$(TOP_FINAL),6,$(TOP_RESULTS)/6_final.spef)
+
+top-clock-report: top-final-report
+
+# Picture of the routed top
+top-routed-picture:
+	$(TOP_ENV) PICTURE_DEF=$(TOP_FINAL_DEF) PICTURE=$(TOP_BUILD)/abelia_sc_routed.png QT_QPA_PLATFORM=offscreen \
+		openroad -exit flow/abelia_sc/picture.tcl > $(TOP_BUILD)/routed_picture.log 2>&1
+
+# Timing ECO on the routed top
+# Repair on extracted wires at SS and FF, and reroute only the nets that
+# changed and those that the router's report names. The result is a database
+# of its own in build/abelia_sc/eco, which the flow then reports and streams
+# as its own variant, merged with the tile's GDS. The hold margin sits just
+# under zero, so that ends which already meet hold get no more buffers.
+TOP_ECO_RESULTS = $(TOP_BUILD)/flow/results/asap7/abelia_sc/eco
+top-eco:
+	mkdir -p $(TOP_ECO) $(TOP_ECO_RESULTS)
+	$(TOP_ENV) ECO_INPUT=$(TOP_FINAL) ECO_SPEF=$(TOP_RESULTS)/6_final.spef ECO_DIR=$(TOP_ECO) \
+		ECO_DRC_REPORT=$(TOP_BUILD)/flow/reports/asap7/abelia_sc/base/5_route_drc.rpt \
+		ECO_DONT_USE="$(KIT_FLOW_DONT_USE)" HOLD_SLACK_MARGIN=-0.1 \
+		$(call run_layout,flow/abelia_sc/eco.tcl,$(TOP_ECO)/eco.log)
+	grep -E 'worst slack|FLW-0951|violations' $(TOP_ECO)/eco.log | tail -8
+	cp $(TOP_ECO)/abelia_sc_eco.odb $(TOP_ECO_RESULTS)/6_1_fill.odb
+	cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/6_1_fill.sdc
+	$(TOP_FLOW) FLOW_VARIANT=eco do-6_report do-gds
+	cp $(TOP_ECO_RESULTS)/6_final.def $(TOP_ECO)/abelia_sc_eco.def
+	cp $(TOP_ECO_RESULTS)/6_final.gds $(TOP_ECO)/abelia_sc_eco.gds
+
+# Supply bumps as sign-off's power sources, from the final layout's M9 straps
+TOP_BUMP_PITCH = 30
+TOP_BUMP_PAD = 20
+top-bumps:
+	$(TOP_ENV) BUMP_DEF=$(TOP_FINAL_DEF) TOP_BUMP_PITCH=$(TOP_BUMP_PITCH) TOP_BUMP_PAD=$(TOP_BUMP_PAD) \
+		BUMP_SOURCES=$(TOP_BUILD)/power_sources.toml \
+		openroad -exit -no_init flow/abelia_sc/bumps.tcl > $(TOP_BUILD)/bumps.log 2>&1
+	grep FLW-0961 $(TOP_BUILD)/bumps.log

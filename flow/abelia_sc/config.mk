@@ -76,3 +76,30 @@ export SCAN_CHAINS = 8
 export SCAN_FIRST_CHAIN = 32
 export SCAN_PORT_BUFFER = BUFx2_ASAP7_75t_R
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/scan_stitch.tcl
+
+# Clock tree
+# clock_tree.tcl builds the trunk and the tiles' H-tree and leaves the
+# register tree to the builder, whose options stand in abelia_sc.mk. Nets of
+# the tree that reach no register or macro clock pin, the trunk among them,
+# are routed on M6 and M7. Repair waits until the constraints have been read
+# again with the tree in place (post_cts.tcl). The flow unsets SDC_FILE before
+# this stage, so the constraints travel under a name of their own.
+export PRE_CTS_TCL = $(TOP_FLOW_DIR)/clock_tree.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(TOP_FLOW_DIR)/post_cts.tcl
+export TOP_SDC_FILE = $(SDC_FILE)
+export MIN_CLK_ROUTING_LAYER = M6
+
+# Repair
+# The SRAMs' inputs need about 50 ps of hold at every corner, which repair
+# gives them from the buffers beside their pins. A few ps are kept at FF.
+export HOLD_SLACK_MARGIN = 5
+
+# Final
+# The platform gives M8 and M9 no resistance, which stops the flow's drop
+# analysis, so final.tcl sets them first. The tile's GDS is merged in, and
+# the SRAM model has no layout, so the merge lets it stand empty.
+export PRE_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/final.tcl
+export TOP_TILE_GDS ?= $(PROJECT_DIR)/build/road_tile/road_tile.gds
+export ADDITIONAL_GDS = $(TOP_TILE_GDS)
+export GDS_ALLOW_EMPTY = fakeregfile_64x64

@@ -33,6 +33,14 @@ set sram_master [[lindex $srams 0] getMaster]
 set sram_width [expr {double([$sram_master getWidth]) / $dbu}]
 set sram_height [expr {double([$sram_master getHeight]) / $dbu}]
 
+proc on_track {iterm tracks} {
+    lassign [$tracks getGridPatternX 0] origin count step
+    set box [$iterm getBBox]
+    set middle [expr {([$box xMin] + [$box xMax]) / 2}]
+    return [expr {($middle - $origin) % $step == 0}]
+}
+set tracks [$block findTrackGrid [[ord::get_db_tech] findLayer M5]]
+
 # Tile rows
 # The south row runs west to east in R0 and the north row back east to west
 # in R180, so that both rows face their clock pins into the central channel.
@@ -55,6 +63,19 @@ for {set index 0} {$index < 16} {incr index} {
         set orient R180
     }
     place_macro -macro_name $name -location [list $x $y] -orientation $orient
+
+    # The tile's M5 pins stand on its own track grid, which a site-aligned
+    # place need not match. Each tile moves east by whole sites until its clk
+    # pin, and with it every M5 pin, sits on a top M5 track, so the router
+    # reaches every pin on a track.
+    set shift 0
+    while {![on_track [$inst findITerm clk] $tracks]} {
+        incr shift
+        if {$shift > 8} {
+            utl::error FLW 903 "no site of $name puts its M5 pins on track"
+        }
+        place_macro -macro_name $name -location [list [expr {$x + $shift * $site}] $y] -orientation $orient
+    }
 }
 
 # SRAM stacks

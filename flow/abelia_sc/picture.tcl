@@ -1,19 +1,25 @@
-# Picture of the placed top: macros, cells and pins
+# Picture of the top: macros, cells, pins and, once routed, the signal wires
 #
 # Display settings do not reach an offscreen picture, so the session's copy
-# drops the supply wiring and the tap cells, which would cover the cells.
+# drops the supply wiring, the mesh's pins and the tap cells, which would
+# cover the cells and the signal wires.
 
 read_lef $::env(TECH_LEF)
 foreach lef $::env(CELL_LEFS) {
     read_lef $lef
 }
-read_def $::env(TOP_PLACED_DEF)
+read_def $::env(PICTURE_DEF)
 
 set block [ord::get_db_block]
 foreach net [$block getNets] {
     if {[$net isSpecial]} {
         foreach wire [$net getSWires] {
             odb::dbSWire_destroy $wire
+        }
+        foreach port [$net getBTerms] {
+            foreach pin [$port getBPins] {
+                odb::dbBPin_destroy $pin
+            }
         }
     }
 }
@@ -22,4 +28,4 @@ foreach inst [$block getInsts] {
         odb::dbInst_destroy $inst
     }
 }
-save_image -resolution 0.25 $::env(TOP_PICTURE)
+save_image -resolution 0.25 $::env(PICTURE)

@@ -43,6 +43,15 @@ set_io_pin_constraint -pin_names [concat sc_valid sc_ready [bits sc_data 0 63] [
 
 # Clock
 # The trunk runs north up the channel between tiles 3 and 4, so the pin sits
-# at that channel's mouth on the south edge.
+# at that channel's mouth on the south edge. It keeps to the nearest M5 track
+# and to the layer's least width, or the router flags its width and area.
 set clock_x [expr {([lindex $tile_span(u_tile_03) 1] + [lindex $tile_span(u_tile_04) 0]) / 2.0}]
-place_pin -pin_name clk -layer M5 -location [list $clock_x 0] -pin_size {0.048 0.48} -force_to_die_boundary
+set target [expr {round($clock_x * $dbu)}]
+set nearest 0
+foreach track [[$block findTrackGrid [[ord::get_db_tech] findLayer M5]] getGridX] {
+    if {abs($track - $target) < abs($nearest - $target)} {
+        set nearest $track
+    }
+}
+set clock_x [microns $nearest]
+place_pin -pin_name clk -layer M5 -location [list $clock_x 0] -pin_size {0.024 0.48} -force_to_die_boundary

@@ -1,0 +1,117 @@
+# Timing ECO on the routed top: repair on extracted wires, then route again what changed
+
+define_corners slow fast
+foreach lib $::env(SLOW_LIBS) {
+    read_liberty -corner slow $lib
+}
+foreach lib $::env(FAST_LIBS) {
+    read_liberty -corner fast $lib
+}
+read_db $::env(ECO_INPUT)
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC)
+set_propagated_clock [all_clocks]
+source $::env(PLATFORM_DIR)/setRC.tcl
+read_spef -corner slow $::env(ECO_SPEF)
+read_spef -corner fast $::env(ECO_SPEF)
+set_dont_use $::env(ECO_DONT_USE)
+
+report_worst_slack -max
+report_worst_slack -min
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# Cells as they stand
+set block [ord::get_db_block]
+set before {}
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# Repair
+# Unchanged cells are locked while the new ones are legalized, so that only
+# new and resized cells move.
+remove_fillers
+global_route -start_incremental
+repair_design
+repair_timing -setup_margin 0 -hold_margin $::env(HOLD_SLACK_MARGIN)
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq \
+            [list [[$inst getMaster] getName] [$inst getLocation]] && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement
+
+# Nets whose pins changed or moved lose their wires
+set touched {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq \
+            [list [[$inst getMaster] getName] [$inst getLocation]]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set touched [$net getName] $net
+        }
+    }
+}
+# Nets that the router's last report names are routed again as well
+if {[info exists ::env(ECO_DRC_REPORT)] && [file exists $::env(ECO_DRC_REPORT)]} {
+    set report [open $::env(ECO_DRC_REPORT)]
+    foreach name [regexp -all -inline {net:(\S+)} [read $report]] {
+        if {[string match net:* $name]} {
+            continue
+        }
+        set net [$block findNet $name]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set touched $name $net
+        }
+    }
+    close $report
+}
+foreach net [dict values $touched] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+utl::info FLW 951 "ECO: [dict size $touched] nets to route again"
+
+# Route again, then fill
+global_route -end_incremental
+detailed_route -output_drc $::env(ECO_DIR)/eco_drc.rpt -verbose 1
+set fillers {}
+set physical {}
+foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+        set name [$master getName]
+        if {[string match FILLER* $name]} {
+            lappend fillers $name
+            lappend physical $name
+        } elseif {[string match TAPCELL* $name] || [string match DECAP* $name]} {
+            lappend physical $name
+        }
+    }
+}
+filler_placement $fillers
+global_connect
+check_placement
+
+# Timing on the new wires, estimated
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+
+# Saved apart from the flow's results
+write_db $::env(ECO_DIR)/abelia_sc_eco.odb
+write_def $::env(ECO_DIR)/abelia_sc_eco.def
+write_verilog -remove_cells $physical $::env(ECO_DIR)/abelia_sc_eco.v

@@ -1,0 +1,96 @@
+# Top after the clock tree: SRAM clocks onto the register tree, constraints again, repair
+
+set block [ord::get_db_block]
+
+# SRAM clocks
+# Each SRAM's two clock pins (25 fF each) get a buffer of their own beside
+# them. It hangs on the net above the nearest leaf buffer whose clock comes
+# through buffers alone from the tap, so it stands level with that leaf, and
+# no clock gate stands between the SRAM and the clock.
+proc ungated {net} {
+    while {[$net getName] ne "clock_logic"} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+            return 0
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    return 1
+}
+
+set leaves {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isSequential] || [$master isBlock] || [string match ICG* [$master getName]]} {
+        continue
+    }
+    set net [[$inst findITerm CLK] getNet]
+    if {$net eq "NULL"} {
+        continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+        continue
+    }
+    set leaf [$driver getInst]
+    if {[dict exists $leaves [$leaf getName]] || ![string match BUF* [[$leaf getMaster] getName]]} {
+        continue
+    }
+    set parent [[$leaf findITerm A] getNet]
+    if {[ungated $parent]} {
+        lassign [$leaf getLocation] x y
+        dict set leaves [$leaf getName] [list $x $y $parent]
+    }
+}
+
+set dbu [$block getDbUnitsPerMicron]
+set buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set joined 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "fakeregfile_64x64"} {
+        continue
+    }
+    set pins [list [$inst findITerm wclk] [$inst findITerm rclk]]
+    lassign [[lindex $pins 0] getAvgXY] found pin_x pin_y
+    set best ""
+    set best_distance 1e12
+    foreach {name leaf} $leaves {
+        lassign $leaf x y parent
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$distance < $best_distance} {
+            set best_distance $distance
+            set best $parent
+        }
+    }
+    set base [string map {. _} [$inst getName]]
+    set net [odb::dbNet_create $block ${base}_clock]
+    set buffer [odb::dbInst_create $block $buffer_master ${base}_clock_buffer]
+    $buffer setLocation [expr {$pin_x + round(0.5 * $dbu)}] [expr {$pin_y - [$buffer_master getHeight]}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $best
+    [$buffer findITerm Y] connect $net
+    foreach iterm $pins {
+        $iterm connect $net
+        incr joined
+    }
+}
+utl::info FLW 934 "$joined SRAM clock pins joined to the register tree"
+detailed_placement
+
+# Constraints again
+# With the tree in place the port delays count from the registers' mean clock
+# arrival, so the constraints are read again before any repair.
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC_FILE)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+
+# Repair at SS and FF
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
