@@ -76,6 +76,7 @@ checks:
 	tools/xcheck.sh
 	sta -no_splash -exit scripts/flat_timing.tcl
 	tclsh scripts/slvt_share.tcl
+	python3 scripts/ir_split.py
 
 # Every level to GDS, its sign-off, then the project's checks
 signoff:

@@ -1,0 +1,54 @@
+====
+Runs
+====
+
+Every run that decided something, in order. Slacks are at SS for setup and at
+FF for hold, the flow's own figures up to routing and sign-off's after it.
+Figures that rest on the tile's views or on the SRAM's typical-only view are
+estimates. The records beside this file give the cause and fix of each step,
+and ``signoff.csv`` holds the main figures of the last full sign-off of each
+level.
+
+=========================== ========= ================ ========= ====== ========= ========= ======== =======================
+Run                         Commit    Stage reached    WNS       TNS    Hold      Overflow  DRC      Area
+=========================== ========= ================ ========= ====== ========= ========= ======== =======================
+tile, first synthesis       3e98920   synthesis        not timed                                     10,502 cells, 1,485 um2
+tile, first placement       93147b8   placement        +7.8 ps   0      not timed                    1,714 um2 cells, 60.9%
+top, first synthesis        3fbc966   synthesis        not timed                                     21,252 cells
+top, west column 60 um      847d44c   placement        -450 ps                                       not kept
+top, east margin blocked    847d44c   placement        -650 ps                                       not kept
+top, committed floorplan    847d44c   placement        +48.8 ps  0      +8.7 ps   0 (trial)          27,930 cells
+tile, RTL update            342cb6f   placement        +0.6 ps   0      not timed                    1,697 um2 cells, 60.3%
+tile, clock tree            8a321c3   clock tree       +18.9 ps  0      +5.2 ps
+tile, routed                8a321c3   GDS              +12.9 ps  0      +6.8 ps   0         0        1,769 um2 in 2,816 um2
+tile, sign-off              8a321c3   SIGNOFF PASS     +20.5 ps  0      +6.5 ps   0         0        63.6% utilization
+top, first grid             5058af2   GDS              +45.5 ps         +6.6 ps   0         2 (clk)
+top, dense M8 grid          5058af2   global route                                25        18
+top, two-row stacks         5058af2   GDS              +23.5 ps         +7.7 ps   2         1 short
+top, sign-off trial 1       5058af2   sign-off         pass             pass      0         1 short  structure, crossings
+top, M6 tracks at 36 nm     5058af2   GDS              pass             pass      0         0
+top, sign-off trial 2       5058af2   sign-off         +25.6 ps  0      +6.1 ps   0         0 router see top_signoff.rst
+top, sign-off               TOP_COMMIT full sign-off   TOP_SETUP 0      TOP_HOLD  0         TOP_DRC  TOP_AREA
+=========================== ========= ================ ========= ====== ========= ========= ======== =======================
+
+Commits of the top's back-end runs are the one that holds the scripts in
+their final form (5058af2); the intermediate layouts were made from working
+copies of those scripts, as the records describe.
+
+RTL freeze
+==========
+
+The RTL was frozen at commit 8f2e1e0, after the first full pass at both levels
+had called for no change to it. Later RTL changes need a reason from a report,
+a review or a failing test.
+
+Records
+=======
+
+* ``first_synthesis.rst``: the planned and the real sizes
+* ``top_placement.rst``: the west column and the east margin
+* ``mutants.rst``: survivors and the tests that now catch them
+* ``tile_clock_tree.rst``, ``tile_scan_port_buffers.rst``, ``tile_route.rst``,
+  ``tile_signoff.rst``: the tile's back end and sign-off
+* ``top_clock_tree.rst``, ``top_power_grid.rst``, ``top_route.rst``,
+  ``top_signoff.rst``: the top's back end and sign-off
