@@ -47,8 +47,11 @@ is used, so the reset needs a running clock.
 Power
 =====
 
-The macro takes VDD and VSS on M9 straps, 1.6 um wide in pairs every 38.4 um,
-running the full height. M8 and M9 carry only power. The static drop inside the
+The macro takes VDD and VSS on M9 straps, 2 um wide in pairs every 6 um,
+running the full height. The static drop was judged with a flip-chip bump at
+every site of a 30 um checkerboard, VDD and VSS alternating, each bump a 20 um
+pad on the straps under it (``make top-bumps`` writes the points). A coarser
+bump pitch raises the drop: 40 um gave 2.2 to 2.8% at the top alone. M8 and M9 carry only power. The static drop inside the
 macro is budgeted at 1.7% of 0.7 V from the chip's bumps to the tile pins and
 0.8% inside a tile, with 3 mW for each SRAM. Signals use M1 to M7.
 

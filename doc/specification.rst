@@ -433,22 +433,30 @@ The sizes follow from the tile: a tile pitch of 44.334 um (34.29 + 10, rounded
 up to sites), a row pitch of 96.12 um (85.86 + 10.26), a core of 438.7 x 182.0
 um and a 2.16 um margin between die and core.
 
-Top signals use M1 to M7. M8 and M9 carry the power mesh: M8 pairs every 9.6 um
-and M9 pairs every 38.4 um, the M9 straps being the top's supply pins. The mesh
-drops through stacked vias onto the tiles' M5 straps every 9.6 um, inside the
-20 um that the tile's drop budget assumes. The SRAMs have straps of their own on
-M5 over their M4 rails, tied by M6 and carried up through M7 to M8, with
-landings every 9.6 um, because each SRAM draws 3 mW in 234 um2, about seven
-times a tile's current density.
+Top signals use M1 to M7. M8 and M9 carry the power mesh: straps 2 um wide in
+pairs every 6 um on both layers, the widest that the kit allows, with the M9
+straps as the top's supply pins. The mesh drops through stacked vias onto the
+tiles' M5 straps about every 6 um, inside the 20 um that the tile's drop budget
+assumes. The SRAMs have straps of their own on M5 over their M4 rails, tied by
+M6 and M7 and carried up to M8, because each SRAM draws 3 mW in 234 um2, about
+seven times a tile's current density. The supplies come from a flip-chip bump
+array over the block, VDD and VSS alternating on a 30 um checkerboard that is
+lined up with the SRAM column.
 
 Clocking
 ========
 
 The clock pin sits on the south edge under the middle of the rows. The trunk
 runs north up the channel between tiles 3 and 4 to the middle of the central
-channel on M6 and M7, and branches as a balanced tree to the sixteen tile clock
-pins, the SRAMs and the top's flops. The SRAM clock pins hang on the register
-tree, not on a macro tree of their own.
+channel on M7, built by hand from two BUFx24, and branches as an H-tree (two
+and four BUFx16f, eight BUFx12f leaves) to the sixteen tile clock pins, each
+leaf serving a south and a north tile whose pins face each other. A tap beside
+the trunk's end feeds the tree of the top's own flops, which the tree builder
+balances against the tile pins' arrival plus the tiles' internal insertion.
+Each SRAM clock pin gets a buffer of its own on the register tree, not a macro
+tree. On the final layout the tile pins see 168 ps at SS (107 ps at FF), well
+under the 300 ps budgeted, and every register lies between 320 and 371 ps at
+SS, a spread of 50 ps.
 
 Budgets
 =======
