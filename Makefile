@@ -15,7 +15,7 @@ include flow/abelia_sc/abelia_sc.mk
 LEVELS = road_tile abelia_sc
 SIGNOFF = signoff
 
-.PHONY: all help bench cases place early floorplan-check floorplan-check-tile floorplan-check-top print-kit-lefs tile-views-placed checks signoff views ci clean
+.PHONY: all help bench cases place early floorplan-check floorplan-check-tile floorplan-check-top print-kit-lefs tile-views-placed checks views signoff views ci clean
 
 all: place
 
@@ -77,6 +77,25 @@ checks:
 	sta -no_splash -exit scripts/flat_timing.tcl
 	tclsh scripts/slvt_share.tcl
 	python3 scripts/ir_split.py
+
+# Hand-off views of the signed-off layouts
+HANDOFF = build/handoff
+TOP_FINAL_ODB = $(TOP_RESULTS)/6_final.odb
+
+views:
+	mkdir -p $(HANDOFF)
+	for corner in slow fast; do \
+		libs="$(TOP_SLOW_LIBS)"; [ $$corner = fast ] && libs="$(TOP_FAST_LIBS)"; \
+		PLATFORM_DIR=$(PLATFORM_DIR) VIEW_CORNER=$$corner VIEW_LIBS="$$libs" NO_DRIVING_CELL=1 \
+			TOP_FINAL=$(TOP_FINAL_ODB) TOP_SDC=$(TOP_SDC) TOP_SPEF=$(TOP_RESULTS)/6_final.spef HANDOFF_DIR=$(HANDOFF) \
+			$(call run_layout,flow/abelia_sc/handoff.tcl,$(HANDOFF)/$$corner.log) || exit 1; \
+	done
+	cp build/abelia_sc/abelia_sc.gds $(TOP_SDC) $(HANDOFF)/
+	cp $(TOP_RESULTS)/6_final.spef $(HANDOFF)/abelia_sc.spef
+	cp build/road_tile/road_tile.gds build/road_tile/views/road_tile.lef $(HANDOFF)/
+	cp $(TILE_RESULTS)/6_final.v $(HANDOFF)/road_tile.v
+	cp $(TILE_RESULTS)/6_final.spef $(HANDOFF)/road_tile.spef
+	ls -l $(HANDOFF)
 
 # Every level to GDS, its sign-off, then the project's checks
 signoff:

@@ -47,7 +47,11 @@ set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_64x64]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_64x64]
 
 # Drivers and loads
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# Timing views are written without the driving cell, which the model would
+# otherwise count into every arc.
+if {![info exists ::env(NO_DRIVING_CELL)]} {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 4 [all_outputs]
 
 # Port budgets

@@ -20,9 +20,9 @@ View                          Use
 ``abelia_sc.v``               final netlist, with ``road_tile`` as a cell
 ``abelia_sc_{slow,fast}.lib`` timing views, written one corner per session
 ``abelia_sc.sdc``             functional and shift constraints
-``abelia_sc_*.spef``          parasitics of the top at each corner
+``abelia_sc.spef``            parasitics of the top from the flow's extraction
 ``road_tile.gds``, ``.lef``   the tile's layout and abstract
-``road_tile.v``, ``*.spef``   the tile's netlist and parasitics, for flat timing
+``road_tile.v``, ``.spef``    the tile's netlist and parasitics, for flat timing
 ============================= ==================================================
 
 Clock
