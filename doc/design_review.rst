@@ -1,6 +1,6 @@
-======================
+=======================
 Abelia-SC design review
-======================
+=======================
 
 The plan was reviewed before design work by reviewers who had only the
 requirements and the plan, each working concrete cases through it: ordinary
@@ -55,8 +55,8 @@ A waiting configuration word is written when     serious   A configuration word 
 the pick phase ends, but the rank-15 seed's row            event's last seed beat is in the top's output    seed's bin during a sixteen-seed event)
 is selected two cycles later, so it leaves with            register
 the new row
-Three short events in cycles 0, 1 and 2: the     serious   After an accepted end marker, ``cl_ready`` is    ``test=short`` prints ``FIGURE
-third waits in the skid buffer behind two full             low while both halves hold events whose end      latency_cycles``
+Three short events in cycles 0, 1 and 2: the     serious   After an accepted end marker, ``cl_ready`` is    ``test=short`` prints the
+third waits in the skid buffer behind two full             low while both halves hold events whose end      latency figure
 halves and leaves 218 cycles after its end                 marker has been accepted
 marker
 ================================================ ========= ================================================ ==============================================

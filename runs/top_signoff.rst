@@ -53,3 +53,48 @@ register pins), M2.A.1 (6), M3.A.1 (4), M2.S.2 (2), M2.S.6 (2) and M3.W.1 (1).
 Both groups need a change to the fill list or the router's via choice, which
 was not made. Timing rests on the tile's views and on the SRAM's typical-only
 view, so it is an estimate.
+
+Sign-off without DRC
+--------------------
+
+The committed configuration, with the bump sources under ``[power]``, was
+then run on the same layout with every group but DRC and with ``--record``,
+which wrote the top's row of ``runs/signoff.csv``::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 53 s
+   PASS  size         2 of 2 items passed, 58 s
+   PASS  structure    7 of 7 items passed, 64 s
+   PASS  design       14 of 14 items passed, 82 s
+   PASS  equiv        6 of 6 items passed, 251 s
+   PASS  parasitics   3 of 3 items passed, 280 s
+   PASS  electrical   13 of 13 items passed, 280 s
+   PASS  slack        36 of 36 items passed, 285 s
+   PASS  corners      11 of 11 items passed, 288 s
+   PASS  grid         7 of 7 items passed, 305 s
+   PASS  crossings    3 of 3 items passed, 312 s
+   PASS  coverage     3 of 3 items passed, 338 s
+   PASS  macros       11 of 11 items passed, 481 s
+   PASS  bench        13 of 13 items passed, 484 s
+   PASS  lvs          7 of 7 items passed, 508 s
+   PASS  rtl          6 of 6 items passed, 515 s
+   PASS  gatesim      20 of 20 items passed, 520 s
+   PASS  power        3 of 3 items passed, 612 s
+   PASS  routing      6 of 6 items passed, 694 s
+   PASS  exceptions   3 of 3 items passed, 743 s
+   PASS  clocks       10 of 10 items passed, 743 s
+   PASS  constrained  19 of 19 items passed, 743 s
+   PASS  sdc          20 of 20 items passed, 744 s
+   PASS  ir           2 of 2 items passed, 814 s
+   PASS  mutants      2 of 2 items passed, 1023 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       14 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PARTIAL abelia_sc (not signed off): 28 passed; not applicable: frozen, antenna, rebuilt, faults, record; not run: drc
+
+The DRC of the top stays open, with the markers listed above, in
+``signoff/pending``.
