@@ -34,7 +34,7 @@ the SRAM's typical-only view are estimates.
 | SLVT share | 32% of cells at most, each partition | 8.1% (tile), 6.2% (top) | `scripts/slvt_share.tcl` |
 | Static IR drop | 2.5% per rail (top 1.7%, tile 0.8%), 3 mW per SRAM | VDD 1.30% + 0.32%, VSS 1.46% + 0.29% | sign-off `ir`; `scripts/ir_split.py` |
 | Cells | tile about 23,000, top about 17,000 | tile 10,177, top 21,139 synthesized (with the tiles as cells) | sign-off `size` |
-| Sign-off | SIGNOFF PASS at both levels | tile PASS; top all 28 checks pass, DRC open (see Status) | `signoff run` |
+| Sign-off | SIGNOFF PASS at both levels | tile PASS; top: the 28 checks of its last run pass, DRC open (see Status) | `signoff run` |
 
 The tile came out at less than half the planned cell count. Its chain carries
 only the 35 bits of each lane that a tile reads and one multiplier per lane
