@@ -11,8 +11,10 @@ phi. It is built on ASAP7 at 1.125 GHz as sixteen hardened road tiles
 
 ## Targets and results
 
-Figures come from the runs named in the last column; commits are in
-[runs/README.rst](runs/README.rst). Figures that rest on the tile's views or on
+Figures come from the runs named in the last column, whose commits are in
+[runs/README.rst](runs/README.rst): the tile's sign-off used RTL 8f2e1e0 and
+flow 8a321c3, the top's layout and its last sign-off run flow 5058af2, and the
+testbench figures come from commit 81d1520. Figures that rest on the tile's views or on
 the SRAM's typical-only view are estimates.
 
 | Target | Required | Measured | Run |
