@@ -29,6 +29,7 @@ top, sign-off trial 1       5058af2   sign-off         pass             pass    
 top, M6 tracks at 36 nm     5058af2   GDS              pass             pass      0         0
 top, sign-off trial 2       5058af2   sign-off         +25.6 ps  0      +6.1 ps   0         0 router see top_signoff.rst
 top, sign-off without DRC   5058af2   28 checks pass   +25.6 ps  0      +6.1 ps   0         not run  5,638 um2 cells, 68.9%
+top, full sign-off          5058af2   SIGNOFF PASS     +25.6 ps  0      +6.1 ps   0         0        5,638 um2 cells, 68.9%
 =========================== ========= ================ ========= ====== ========= ========= ======== =======================
 
 Commits of the top's back-end runs are the one that holds the scripts in

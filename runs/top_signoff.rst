@@ -46,13 +46,11 @@ router faults              0                0
 ========================== ================ ======================================
 
 Open at the time of writing: drc, mutants, levels, goals, faults and record.
-The DRC windows finished by then (54 of 171) held markers of rules outside
-the stock set: GCUT.AUX.1 (67, in DECAPx1 and DECAPx10 fill cells flipped MX),
-M4.W.5 (66, lone VIA34 pads 40 nm wide on M4 where the deck asks 44 nm, at
-register pins), M2.A.1 (6), M3.A.1 (4), M2.S.2 (2), M2.S.6 (2) and M3.W.1 (1).
-Both groups need a change to the fill list or the router's via choice, which
-was not made. Timing rests on the tile's views and on the SRAM's typical-only
-view, so it is an estimate.
+The run was stopped with 66 of its 171 DRC windows finished. Their reports,
+read without the window filter that sign-off applies, seemed to hold markers
+of rules outside the stock set (GCUT.AUX.1, M4.W.5 and a few M2, M3 and M5
+markers); the full run below shows why they do not count. Timing rests on the
+tile's views and on the SRAM's typical-only view, so it is an estimate.
 
 Sign-off without DRC
 --------------------
@@ -96,5 +94,40 @@ which wrote the top's row of ``runs/signoff.csv``::
    N/A   record       14 figures were written to runs/signoff.csv, not compared
    SIGNOFF PARTIAL abelia_sc (not signed off): 28 passed; not applicable: frozen, antenna, rebuilt, faults, record; not run: drc
 
-The DRC of the top stays open, with the markers listed above, in
-``signoff/pending``.
+Full sign-off
+-------------
+
+The committed configuration was then run on the same layout with every check,
+DRC included, and with ``--record`` (signoff 1.6d, 15 cores; the run took
+31 minutes, and DRC ended last)::
+
+   PASS  routing      6 of 6 items passed, 690 s
+   PASS  lvs          7 of 7 items passed, 830 s
+   PASS  mutants      2 of 2 items passed, 902 s
+   PASS  ir           2 of 2 items passed, 913 s
+   PASS  drc          3 of 3 items passed, 1850 s
+           note: black boxes with no layout, taken as their LEF pins: fakeregfile_64x64
+           note: the deck ran on 171 of the die's 855 windows; --seed draws others
+           note: 134749 markers lie in 13 rules that stock blocks break too, and are not judged
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       14 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS abelia_sc: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Every other group passed as in the run without DRC, with the same figures,
+so ``signoff.csv`` did not change. The markers that DRC did not judge are
+all in the stock rules: V4.M5.AUX.2 33,438, V2.M3.AUX.2 27,099, V5.M6.AUX.2
+22,992, V7.M8.AUX.2 12,872, V6.M7.AUX.2 11,612, M1.S.2 11,272, LIG.S.4-5
+10,665, M4.S.5 2,183, LIG.LISD.S.7 1,556, V0.S.1 612, M5.S.5 298, M4.S.3 112,
+M4.S.4 38.
+
+The markers of other rules that the second trial seemed to show were a
+misreading of its partial output. The deck runs on each window grown by
+0.6 um, and sign-off counts only the markers that touch the window itself.
+Counted that way, the 66 windows that the trial had finished held no marker
+outside the stock rules: every GCUT.AUX.1, M4.W.5, M2, M3 and M5 marker lay in
+the margin. One was looked at in the layout: the GCUT.AUX.1 marker of window
+13 sits on the gate cut at the east edge of a DECAPx1 fill cell, whose gate
+lies 15 nm beyond the grown window and so was not cut out with it. The fill
+list and the router's via choice were therefore left as they were.
