@@ -15,7 +15,7 @@ include flow/abelia_sc/abelia_sc.mk
 LEVELS = road_tile abelia_sc
 SIGNOFF = signoff
 
-.PHONY: all help bench cases place early floorplan-check floorplan-check-tile floorplan-check-top print-kit-lefs tile-views-placed checks views signoff views ci clean
+.PHONY: all help bench cases place early floorplan-check floorplan-check-tile floorplan-check-top print-kit-lefs tile-views-placed checks views signoff doc-picture ci clean
 
 all: place
 
@@ -74,24 +74,26 @@ checks:
 	tclsh scripts/scan_shift.tcl road_tile
 	tclsh scripts/scan_shift.tcl abelia_sc
 	tools/xcheck.sh
-	sta -no_splash -exit scripts/flat_timing.tcl
+	FLAT_CORNER=slow sta -no_splash -exit scripts/flat_timing.tcl
+	FLAT_CORNER=fast sta -no_splash -exit scripts/flat_timing.tcl
 	tclsh scripts/slvt_share.tcl
 	python3 scripts/ir_split.py
 
 # Hand-off views of the signed-off layouts
+# The top's come from its ECO stage, the layout that sign-off judges.
 HANDOFF = build/handoff
-TOP_FINAL_ODB = $(TOP_RESULTS)/6_final.odb
 
 views:
 	mkdir -p $(HANDOFF)
 	for corner in slow fast; do \
 		libs="$(TOP_SLOW_LIBS)"; [ $$corner = fast ] && libs="$(TOP_FAST_LIBS)"; \
 		PLATFORM_DIR=$(PLATFORM_DIR) VIEW_CORNER=$$corner VIEW_LIBS="$$libs" NO_DRIVING_CELL=1 \
-			TOP_FINAL=$(TOP_FINAL_ODB) TOP_SDC=$(TOP_SDC) TOP_SPEF=$(TOP_RESULTS)/6_final.spef HANDOFF_DIR=$(HANDOFF) \
+			TOP_FINAL=$(TOP_SIGNED_ODB) TOP_SDC=$(TOP_SDC) TOP_SPEF=$(TOP_SIGNED_SPEF) HANDOFF_DIR=$(HANDOFF) \
 			$(call run_layout,flow/abelia_sc/handoff.tcl,$(HANDOFF)/$$corner.log) || exit 1; \
 	done
-	cp build/abelia_sc/abelia_sc.gds $(TOP_SDC) $(HANDOFF)/
-	cp $(TOP_RESULTS)/6_final.spef $(HANDOFF)/abelia_sc.spef
+	cp $(TOP_SIGNED_GDS) $(HANDOFF)/abelia_sc.gds
+	cp $(TOP_SDC) $(HANDOFF)/
+	cp $(TOP_SIGNED_SPEF) $(HANDOFF)/abelia_sc.spef
 	cp build/road_tile/road_tile.gds build/road_tile/views/road_tile.lef $(HANDOFF)/
 	cp $(TILE_RESULTS)/6_final.v $(HANDOFF)/road_tile.v
 	cp $(TILE_RESULTS)/6_final.spef $(HANDOFF)/road_tile.spef
@@ -101,9 +103,13 @@ views:
 signoff:
 	$(MAKE) tile-final tile-views
 	$(SIGNOFF) run signoff/road_tile.toml
-	$(MAKE) top-final
+	$(MAKE) top-final top-eco
 	$(SIGNOFF) run signoff/abelia_sc.toml
 	$(MAKE) checks
+
+# The README's picture of the signed-off top, 900 pixels wide
+doc-picture:
+	convert $(TOP_BUILD)/abelia_sc_routed.png -resize 900x doc/pictures/abelia_sc_routed.png
 
 ci:
 	bash .ci/run

@@ -6,8 +6,8 @@ tile_views = "build/road_tile/views"
 
 [files]
 synth = "build/abelia_sc/synth/abelia_sc.v"
-def = "build/abelia_sc/abelia_sc_final.def"
-gds = "build/abelia_sc/abelia_sc.gds"
+def = "build/abelia_sc/eco/abelia_sc_eco.def"
+gds = "build/abelia_sc/eco/abelia_sc_eco.gds"
 
 [[mode]]
 name = "func"

@@ -132,21 +132,35 @@ top-routed-picture:
 # Repair on extracted wires at SS and FF, and reroute only the nets that
 # changed and those that the router's report names. The result is a database
 # of its own in build/abelia_sc/eco, which the flow then reports and streams
-# as its own variant, merged with the tile's GDS. The hold margin sits just
-# under zero, so that ends which already meet hold get no more buffers.
+# as its own variant, merged with the tile's GDS; this is the layout that
+# sign-off judges and the hand-off views come from. The hold margin sits just
+# under zero, so that ends which already meet hold get no more buffers, and
+# the inputs' hold is repaired against a mean clock arrival 15 ps earlier than
+# this level's own (eco.tcl), since flat timing finds the mean over every flop
+# of the block 10.7 ps earlier at FF.
 TOP_ECO_RESULTS = $(TOP_BUILD)/flow/results/asap7/abelia_sc/eco
+TOP_ECO_INPUT_HOLD_MARGIN = 15
+TOP_SIGNED_ODB = $(TOP_ECO_RESULTS)/6_final.odb
+TOP_SIGNED_SPEF = $(TOP_ECO_RESULTS)/6_final.spef
+TOP_SIGNED_DEF = $(TOP_ECO)/abelia_sc_eco.def
+TOP_SIGNED_GDS = $(TOP_ECO)/abelia_sc_eco.gds
 top-eco:
+	rm -rf $(TOP_ECO) $(TOP_ECO_RESULTS)
 	mkdir -p $(TOP_ECO) $(TOP_ECO_RESULTS)
 	$(TOP_ENV) ECO_INPUT=$(TOP_FINAL) ECO_SPEF=$(TOP_RESULTS)/6_final.spef ECO_DIR=$(TOP_ECO) \
 		ECO_DRC_REPORT=$(TOP_BUILD)/flow/reports/asap7/abelia_sc/base/5_route_drc.rpt \
 		ECO_DONT_USE="$(KIT_FLOW_DONT_USE)" HOLD_SLACK_MARGIN=-0.1 \
+		ECO_INPUT_HOLD_MARGIN=$(TOP_ECO_INPUT_HOLD_MARGIN) \
 		$(call run_layout,flow/abelia_sc/eco.tcl,$(TOP_ECO)/eco.log)
-	grep -E 'worst slack|FLW-0951|violations' $(TOP_ECO)/eco.log | tail -8
+	grep -E 'worst slack|FLW-095|RSZ-00|violations' $(TOP_ECO)/eco.log | tail -12
 	cp $(TOP_ECO)/abelia_sc_eco.odb $(TOP_ECO_RESULTS)/6_1_fill.odb
 	cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/6_1_fill.sdc
 	$(TOP_FLOW) FLOW_VARIANT=eco do-6_report do-gds
-	cp $(TOP_ECO_RESULTS)/6_final.def $(TOP_ECO)/abelia_sc_eco.def
-	cp $(TOP_ECO_RESULTS)/6_final.gds $(TOP_ECO)/abelia_sc_eco.gds
+	cp $(TOP_ECO_RESULTS)/6_final.def $(TOP_SIGNED_DEF)
+	cp $(TOP_ECO_RESULTS)/6_final.gds $(TOP_SIGNED_GDS)
+	$(call top_clock_report,$(TOP_SIGNED_ODB),6_eco,$(TOP_SIGNED_SPEF))
+	$(TOP_ENV) PICTURE_DEF=$(TOP_SIGNED_DEF) PICTURE=$(TOP_BUILD)/abelia_sc_routed.png QT_QPA_PLATFORM=offscreen \
+		openroad -exit flow/abelia_sc/picture.tcl > $(TOP_BUILD)/routed_picture.log 2>&1
 
 # Supply bumps as sign-off's power sources, from the final layout's M9 straps
 TOP_BUMP_PITCH = 30

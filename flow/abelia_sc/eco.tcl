@@ -16,6 +16,19 @@ read_spef -corner slow $::env(ECO_SPEF)
 read_spef -corner fast $::env(ECO_SPEF)
 set_dont_use $::env(ECO_DONT_USE)
 
+# Hold at the inputs
+# The constraints count the port budgets from the mean clock arrival at the
+# registers that this level sees, the top's own. Over every flop of the block,
+# the tiles' included, the mean lies earlier: at FF the cluster inputs have
+# 10.7 ps less hold in flat timing (scripts/flat_timing.tcl) than here. The
+# inputs' minimum delay is therefore taken ECO_INPUT_HOLD_MARGIN (ps) earlier
+# for this repair, so that their hold is met under either mean.
+if {[info exists ::env(ECO_INPUT_HOLD_MARGIN)] && $::env(ECO_INPUT_HOLD_MARGIN) ne ""} {
+    set outside [at_mean_arrival clk]
+    set_input_delay {*}$outside -min [expr {-$::env(ECO_INPUT_HOLD_MARGIN)}] [all_inputs -no_clocks]
+    utl::info FLW 952 "ECO: inputs' hold timed $::env(ECO_INPUT_HOLD_MARGIN) ps early, from [lrange $outside 2 end]"
+}
+
 report_worst_slack -max
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance -max_fanout -violators
