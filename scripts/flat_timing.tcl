@@ -1,6 +1,9 @@
-# Flat timing of the top with each tile's own netlist and parasitics, at SS and FF.
+# Flat timing of the top with each tile's own netlist and parasitics, one corner a session.
 #
-# Usage: sta -no_splash -exit scripts/flat_timing.tcl
+# Usage: FLAT_CORNER=slow sta -no_splash -exit scripts/flat_timing.tcl   (then FLAT_CORNER=fast)
+# Only one corner's libraries are loaded, as sign-off does: with both in one
+# session the timer links each cell to the slow library and takes the fast
+# one's arcs only where the two agree.
 # Inputs default to the layouts and parasitics that sign-off exports for
 # each level under build/signoff. Each can be named in the environment:
 #   TOP_NETLIST, TOP_SPEF_SLOW, TOP_SPEF_FAST, TILE_NETLIST, TILE_SPEF_SLOW, TILE_SPEF_FAST
@@ -38,6 +41,14 @@ proc setting {name default} {
     return $default
 }
 
+# Corner
+set corner [setting FLAT_CORNER ""]
+if {$corner ni {slow fast}} {
+    verdict corner 0 "FLAT_CORNER must be slow or fast, not '$corner'"
+    finish
+}
+set corner_name [dict get {slow SS fast FF} $corner]
+
 # Inputs
 set top_netlist [setting TOP_NETLIST build/signoff/abelia_sc/layout/final.v]
 set tile_netlist [setting TILE_NETLIST build/signoff/road_tile/layout/final.v]
@@ -48,10 +59,10 @@ set tile_spef(fast) [setting TILE_SPEF_FAST [setting TILE_SPEF build/signoff/roa
 set platform [setting PLATFORM_DIR [setting FLOW_HOME /opt/orfs/flow]/platforms/asap7]
 set kit_libs [file join $platform lib NLDM]
 
-puts "top: $top_netlist, $top_spef(slow) (SS), $top_spef(fast) (FF)"
-puts "tile: $tile_netlist, $tile_spef(slow) (SS), $tile_spef(fast) (FF)"
-set inputs [list $top_netlist $tile_netlist $top_spef(slow) $top_spef(fast) $tile_spef(slow) $tile_spef(fast) \
-    constraints/abelia_sc.sdc]
+puts "corner: $corner_name"
+puts "top: $top_netlist, $top_spef($corner)"
+puts "tile: $tile_netlist, $tile_spef($corner)"
+set inputs [list $top_netlist $tile_netlist $top_spef($corner) $tile_spef($corner) constraints/abelia_sc.sdc]
 foreach path $inputs {
     if {![file readable $path]} {
         verdict input 0 "cannot read $path"
@@ -60,23 +71,21 @@ foreach path $inputs {
 }
 
 # Libraries
-# The same releases as the flow's, and the SRAM's typical view at both corners.
-define_corners slow fast
-foreach {corner name} {slow SS fast FF} {
-    set libs {}
-    foreach vt {LVT RVT SLVT} {
-        foreach {group release} {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz SIMPLE 211120.lib.gz SEQ 220123.lib} {
-            lappend libs $kit_libs/asap7sc7p5t_${group}_${vt}_${name}_nldm_$release
-        }
+# The same releases as the flow's, and the SRAM's typical view.
+define_corners $corner
+set libs {}
+foreach vt {LVT RVT SLVT} {
+    foreach {group release} {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz SIMPLE 211120.lib.gz SEQ 220123.lib} {
+        lappend libs $kit_libs/asap7sc7p5t_${group}_${vt}_${corner_name}_nldm_$release
     }
-    lappend libs $kit_libs/fakeregfile_64x64.lib
-    foreach lib $libs {
-        if {![file readable $lib]} {
-            verdict libraries 0 "cannot read $lib"
-            finish
-        }
-        read_liberty -corner $corner $lib
+}
+lappend libs $kit_libs/fakeregfile_64x64.lib
+foreach lib $libs {
+    if {![file readable $lib]} {
+        verdict libraries 0 "cannot read $lib"
+        finish
     }
+    read_liberty -corner $corner $lib
 }
 
 # Design
@@ -99,20 +108,12 @@ for {set index 0} {$index < $tiles} {incr index} {
 # read_spef replaces the first, so the levels are joined into one file.
 set work build/checks/flat_timing
 file mkdir $work
-foreach corner {slow fast} {
-    set flat($corner) $work/$corner.spef
-    if {$corner eq "fast" && $top_spef(fast) eq $top_spef(slow) && $tile_spef(fast) eq $tile_spef(slow)} {
-        set flat(fast) $flat(slow)
-        continue
-    }
-    if {[catch {exec python3 scripts/flat_spef.py $top_spef($corner) $tile_spef($corner) $flat($corner) {*}$instances} message]} {
-        verdict "parasitics at $corner" 0 "joining the levels failed: $message"
-        finish
-    }
+set flat $work/$corner.spef
+if {[catch {exec python3 scripts/flat_spef.py $top_spef($corner) $tile_spef($corner) $flat {*}$instances} message]} {
+    verdict "parasitics at $corner" 0 "joining the levels failed: $message"
+    finish
 }
-foreach corner {slow fast} {
-    read_spef -corner $corner $flat($corner)
-}
+read_spef -corner $corner $flat
 
 # Constraints
 # The port budgets count from the mean clock arrival, which the constraints
@@ -126,14 +127,12 @@ set_propagated_clock [all_clocks]
 # A few drivers of constants have no wires. More than 1% of the cells means
 # that a level's parasitics did not match its netlist.
 set cell_count [llength [get_cells -hierarchical *]]
-foreach corner {slow fast} {
-    with_output_to_variable annotation "report_parasitic_annotation -name $corner"
-    if {[regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
-        verdict "parasitics at $corner" [expr {$unannotated <= 0.01 * $cell_count}] \
-            "$unannotated drivers of $cell_count cells without parasitics"
-    } else {
-        verdict "parasitics at $corner" 0 "annotation report not understood"
-    }
+with_output_to_variable annotation "report_parasitic_annotation -name $corner"
+if {[regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+    verdict "parasitics at $corner" [expr {$unannotated <= 0.01 * $cell_count}] \
+        "$unannotated drivers of $cell_count cells without parasitics"
+} else {
+    verdict "parasitics at $corner" 0 "annotation report not understood"
 }
 
 # Registers
@@ -236,34 +235,28 @@ if {!$same || $loop_count == 0} {
 }
 
 puts ""
-puts [format "%-10s %9s %9s %17s %17s %11s %11s" instance "loop SS" "loop FF" "clock SS" "clock FF" "hop setup" "hop hold"]
-puts [format "%-10s %9s %9s %17s %17s %11s %11s" "" ps ps "min-max ps" "min-max ps" "SS ps" "FF ps"]
+puts [format "%-10s %9s %17s %11s %11s" instance loop clock "hop setup" "hop hold"]
+puts [format "%-10s %9s %17s %11s %11s" "" "$corner_name ps" "min-max ps" "$corner_name ps" "$corner_name ps"]
 for {set index 0} {$index < $tiles} {incr index} {
     set name [lindex $instances $index]
-    foreach corner {slow fast} {
-        set slack($name,$corner) [worst_slack $corner max -to $loop($name)]
-        set clock($name,$corner) [insertion $flops($name) $corner]
-    }
+    set slack($name) [worst_slack $corner max -to $loop($name)]
+    set clock($name) [insertion $flops($name) $corner]
 
     # Hop to the next tile
     set hop_setup($name) ""
     set hop_hold($name) ""
     if {$index < $tiles - 1} {
         set next [lindex $instances [expr {$index + 1}]]
-        set hop_setup($name) [worst_slack slow max -from $flops($name) -to $flops($next)]
-        set hop_hold($name) [worst_slack fast min -from $flops($name) -to $flops($next)]
+        set hop_setup($name) [worst_slack $corner max -from $flops($name) -to $flops($next)]
+        set hop_hold($name) [worst_slack $corner min -from $flops($name) -to $flops($next)]
     }
 
     set row [format "%-10s" $name]
-    foreach corner {slow fast} {
-        append row [column $slack($name,$corner) 9]
-    }
-    foreach corner {slow fast} {
-        if {$clock($name,$corner) eq ""} {
-            append row [format " %17s" none]
-        } else {
-            append row [format " %17s" [format "%.1f-%.1f" {*}$clock($name,$corner)]]
-        }
+    append row [column $slack($name) 9]
+    if {$clock($name) eq ""} {
+        append row [format " %17s" none]
+    } else {
+        append row [format " %17s" [format "%.1f-%.1f" {*}$clock($name)]]
     }
     append row [column $hop_setup($name) 11] [column $hop_hold($name) 11]
     puts $row
@@ -271,52 +264,59 @@ for {set index 0} {$index < $tiles} {incr index} {
 puts ""
 
 # Whole block
-foreach corner {slow fast} {
-    set whole($corner) [insertion $all_flops $corner]
-    set setup($corner) [worst_slack $corner max]
-    set hold($corner) [worst_slack $corner min]
-}
-foreach corner {slow fast} {
-    if {$whole($corner) eq ""} {
-        verdict "clock at $corner" 0 "a flop has no propagated clock arrival"
-        continue
+# The worst setup and hold over every timed end, and the worst few hold ends
+# with their start, since the port budgets count from the mean clock arrival
+# over every flop here and over the top's own registers in the top's sign-off.
+proc worst_ends {corner delay count} {
+    set lines {}
+    foreach path [find_timing_paths -corner $corner -path_delay $delay -group_path_count $count -endpoint_path_count 1] {
+        lappend lines [format "  %8.1f ps  %s from %s" [sta::time_sta_ui [$path slack]] \
+            [get_full_name [get_property $path endpoint]] [get_full_name [get_property $path startpoint]]]
     }
-    lassign $whole($corner) earliest latest
-    puts [format "clock at %s: %d flops, insertion %.1f to %.1f ps, skew %.1f ps; worst setup %.1f ps, worst hold %.1f ps" \
-        $corner [llength $all_flops] $earliest $latest [expr {$latest - $earliest}] $setup($corner) $hold($corner)]
+    return $lines
 }
+set whole [insertion $all_flops $corner]
+set setup [worst_slack $corner max]
+set hold [worst_slack $corner min]
+if {$whole ne ""} {
+    lassign $whole earliest latest
+    puts [format "clock at %s: %d flops, insertion %.1f to %.1f ps, skew %.1f ps; worst setup %.1f ps, worst hold %.1f ps" \
+        $corner_name [llength $all_flops] $earliest $latest [expr {$latest - $earliest}] $setup $hold]
+}
+puts "worst hold ends at $corner_name:"
+puts [join [worst_ends $corner min 5] "\n"]
 puts ""
 
 # Verdicts
 foreach name $instances {
-    foreach corner {slow fast} {
-        set value $slack($name,$corner)
-        verdict "$name loop at $corner" [expr {$value ne "" && $value >= 0}] \
-            [described $value "no path to the accumulators"]
-        set range $clock($name,$corner)
-        if {$range eq ""} {
-            verdict "$name insertion at $corner" 0 "no clock arrival"
-        } else {
-            verdict "$name insertion at $corner" [expr {[lindex $range 1] <= $insertion_limit}] \
-                [format "%.1f ps at most (%.0f allowed)" [lindex $range 1] $insertion_limit]
-        }
+    set value $slack($name)
+    verdict "$name loop at $corner_name" [expr {$value ne "" && $value >= 0}] \
+        [described $value "no path to the accumulators"]
+    set range $clock($name)
+    if {$range eq ""} {
+        verdict "$name insertion at $corner_name" 0 "no clock arrival"
+    } else {
+        verdict "$name insertion at $corner_name" [expr {[lindex $range 1] <= $insertion_limit}] \
+            [format "%.1f ps at most (%.0f allowed)" [lindex $range 1] $insertion_limit]
     }
     if {[lindex $instances end] ne $name} {
         set value $hop_setup($name)
-        verdict "$name hop setup at slow" [expr {$value ne "" && $value >= 0}] \
+        verdict "$name hop setup at $corner_name" [expr {$value ne "" && $value >= 0}] \
             [described $value "no path to the next tile"]
         set value $hop_hold($name)
-        verdict "$name hop hold at fast" [expr {$value ne "" && $value >= 0}] \
+        verdict "$name hop hold at $corner_name" [expr {$value ne "" && $value >= 0}] \
             [described $value "no path to the next tile"]
     }
 }
-foreach corner {slow fast} {
-    if {$whole($corner) ne ""} {
-        lassign $whole($corner) earliest latest
-        verdict "insertion at $corner" [expr {$latest <= $insertion_limit}] \
-            [format "%.1f ps at most (%.0f allowed)" $latest $insertion_limit]
-        verdict "skew at $corner" [expr {$latest - $earliest <= $skew_limit}] \
-            [format "%.1f ps (%.0f allowed)" [expr {$latest - $earliest}] $skew_limit]
-    }
+if {$whole eq ""} {
+    verdict "clock at $corner_name" 0 "a flop has no propagated clock arrival"
+} else {
+    lassign $whole earliest latest
+    verdict "insertion at $corner_name" [expr {$latest <= $insertion_limit}] \
+        [format "%.1f ps at most (%.0f allowed)" $latest $insertion_limit]
+    verdict "skew at $corner_name" [expr {$latest - $earliest <= $skew_limit}] \
+        [format "%.1f ps (%.0f allowed)" [expr {$latest - $earliest}] $skew_limit]
 }
+verdict "setup at $corner_name" [expr {$setup ne "" && $setup >= 0}] [described $setup "no timed end"]
+verdict "hold at $corner_name" [expr {$hold ne "" && $hold >= 0}] [described $hold "no timed end"]
 finish
