@@ -18,7 +18,18 @@ read_spef $::env(TOP_SPEF)
 
 write_timing_model -library_name abelia_sc_$corner $out/abelia_sc_$corner.lib
 
+# The netlist leaves out the cells that only fill rows (filler, decap and
+# tap cells), as a netlist for timing and simulation does; the GDS has them.
 if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $out/abelia_sc.lef
-    write_verilog $out/abelia_sc.v
+    set physical {}
+    foreach lib [[ord::get_db] getLibs] {
+        foreach master [$lib getMasters] {
+            set name [$master getName]
+            if {[string match FILLER* $name] || [string match TAPCELL* $name] || [string match DECAP* $name]} {
+                lappend physical $name
+            }
+        }
+    }
+    write_verilog -remove_cells $physical $out/abelia_sc.v
 }
