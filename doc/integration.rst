@@ -35,6 +35,14 @@ The sorter and the clustering partition are balanced to that insertion delay, so
 the ports are timed from the mean clock arrival at the port registers: 400 ps
 of outside delay on ``cl_*`` and 355 ps on ``sc_*``.
 
+The inputs' minimum outside delay is 0 ps from that mean. The block's own
+registers give two means: over the top's flops alone (218.1 ps at FF, the
+reference of the top's sign-off) and over every flop with the tiles' included
+(10.7 ps earlier). Hold at the inputs is met against both: at least +7.8 ps
+at FF against the first and +5.3 ps against the second (the run records
+*Top ECO: hold at the inputs against the block's mean clock arrival* and
+*Flat timing across the hierarchy*).
+
 Reset
 =====
 

@@ -30,6 +30,8 @@ top, M6 tracks at 36 nm     5058af2   GDS              pass             pass    
 top, sign-off trial 2       5058af2   sign-off         +25.6 ps  0      +6.1 ps   0         0 router see top_signoff.rst
 top, sign-off without DRC   5058af2   28 checks pass   +25.6 ps  0      +6.1 ps   0         not run  5,638 um2 cells, 68.9%
 top, full sign-off          5058af2   SIGNOFF PASS     +25.6 ps  0      +6.1 ps   0         0        5,638 um2 cells, 68.9%
+top, ECO: input hold        7cbfcad   GDS              +16.7 ps  0      +8.3 ps   0         0        150 hold buffers
+top, full sign-off of ECO   7cbfcad   SIGNOFF PASS     +17.0 ps  0      +7.8 ps   0         0        5,650 um2 cells, 68.9%
 =========================== ========= ================ ========= ====== ========= ========= ======== =======================
 
 Commits of the top's back-end runs are the one that holds the scripts in
@@ -53,3 +55,5 @@ Records
   ``tile_signoff.rst``: the tile's back end and sign-off
 * ``top_clock_tree.rst``, ``top_power_grid.rst``, ``top_route.rst``,
   ``top_signoff.rst``: the top's back end and sign-off
+* ``flat_timing.rst``: the whole block, flat, one corner a session
+* ``top_eco.rst``: hold at the inputs repaired on the routed top

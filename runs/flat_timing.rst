@@ -1,43 +1,88 @@
 Flat timing across the hierarchy
 ================================
 
-``scripts/flat_timing.tcl`` linked the top's final netlist with sixteen copies
-of the tile's, with the parasitics of both levels, and timed the whole block
-at SS and FF from the top's constraints. The top's netlist and parasitics came
-from the sign-off export of its final layout (the same DEF that the last top
-sign-off judged), the tile's from the tile's sign-off export. All figures are
-in ps, and every item passed::
+``scripts/flat_timing.tcl`` links the top's final netlist with sixteen copies
+of the tile's, with the parasitics of both levels, and times the whole block
+from the top's constraints in functional mode, one corner a session. The
+top's netlist and parasitics come from sign-off's export of the layout that
+it judged, the tile's from the tile's sign-off export. All figures are in ps.
 
-   Instance   loop SS  loop FF  clock SS      clock FF      hop setup SS  hop hold FF
-   PASS parasitics at slow: 717 drivers of 224498 cells without parasitics
-   PASS parasitics at fast: 717 drivers of 224498 cells without parasitics
+Before the top's ECO
+--------------------
+
+The first runs of the script read both corners in one session and judged the
+loop, insertion, skew and hop figures per tile, which all passed. Their
+summary line also printed the worst slack over the whole block, unjudged,
+and at FF it read -4.6 ps of hold. The script was then changed in two ways:
+it loads one corner a session, as sign-off does (with both loaded, the timer
+links every cell to the slow library and warned that 28 XOR and XNOR arcs of
+the fast library match none of the slow cell's), and it judges the whole
+block's worst setup and hold at each corner. Run on the top's layout from flow 5058af2
+before the ECO, at FF, it fails::
+
+   clock at FF: 40732 flops, insertion 199.3 to 234.0 ps, skew 34.7 ps; worst setup 218.2 ps, worst hold -4.4 ps
+   worst hold ends at FF:
+         -4.4 ps  u_cluster_input.spare_beat[36]$_SDFF_PP0_/D from cl_data[36]
+         -4.3 ps  u_cluster_input.spare_beat[99]$_SDFF_PP0_/D from cl_data[99]
+         -4.1 ps  u_cluster_input.spare_beat[90]$_SDFF_PP0_/D from cl_data[90]
+         -3.9 ps  u_cluster_input.head_beat[76]$_SDFF_PP0_/D from cl_data[76]
+         -3.5 ps  u_cluster_input.head_beat[163]$_SDFF_PP0_/D from cl_data[163]
+   FAIL hold at FF: -4.4 ps
+   FLAT TIMING FAIL (1 items)
+
+The same path has +6.1 ps in the top's sign-off. The cause is the reference
+of the port budgets: the constraints count the inputs' minimum delay of 0 ps
+from the mean clock arrival at the registers that the timer sees. At the top
+those are the top's 9,164 flops, whose mean at FF is about 218 ps (top clock
+report); flat, the tiles' 31,568 flops join them, whose clock arrives at 199
+to 212 ps, and the mean falls. Every register-to-register path kept its
+slack (the worst, inside the tiles, is +6.5 ps flat and alone). The top's ECO
+stage (``top_eco.rst``) therefore repairs the inputs' hold against a mean
+15 ps earlier than the top's own.
+
+After the top's ECO
+-------------------
+
+On the layout that the top's full sign-off judged (ECO stage of
+``flow/abelia_sc/eco.tcl``), ``make checks`` runs both corners, and every
+item passes::
+
+   Instance   loop SS  clock SS      hop setup SS  hop hold SS   loop FF  clock FF      hop setup FF  hop hold FF
+   u_tile_00     43.0  323.6-341.3          475.3        147.7     399.2  199.8-211.7          677.4         60.2
+   u_tile_01     43.0  323.6-341.3          487.8        143.6     399.2  199.8-211.7          681.5         57.6
+   u_tile_02     43.0  323.6-341.3          473.0        147.9     399.2  199.8-211.7          676.2         60.4
+   u_tile_03     43.0  323.4-341.1          483.1        137.5     399.2  199.6-211.5          678.2         53.6
+   u_tile_04     43.0  324.1-341.8          474.0        147.7     399.2  200.0-211.9          676.7         60.3
+   u_tile_05     43.0  324.1-341.8          487.1        144.3     399.2  199.9-211.8          681.0         58.1
+   u_tile_06     43.0  323.4-341.1          475.7        147.8     399.2  199.4-211.4          677.5         60.3
+   u_tile_07     43.0  323.3-341.0          195.8        156.8     399.2  199.3-211.3          542.7         62.4
+   u_tile_08     43.0  323.3-341.0          477.8        147.6     399.2  199.3-211.3          678.5         60.1
+   u_tile_09     43.0  323.4-341.1          488.4        143.0     399.2  199.4-211.4          681.9         57.1
+   u_tile_10     43.0  324.1-341.8          473.7        147.6     399.2  199.9-211.8          676.6         60.1
+   u_tile_11     43.0  324.1-341.8          481.6        139.0     399.2  200.0-211.9          677.4         54.4
+   u_tile_12     43.0  323.4-341.1          468.6        147.4     399.2  199.6-211.5          674.8         60.0
+   u_tile_13     43.0  323.6-341.3          487.7        143.7     399.2  199.8-211.7          681.4         57.7
+   u_tile_14     43.0  323.6-341.3          469.0        147.6     399.2  199.8-211.7          674.7         60.2
+   u_tile_15     43.0  323.6-341.3              -            -     399.2  199.8-211.7              -            -
+
+   PASS parasitics at slow: 717 drivers of 224648 cells without parasitics
    PASS registers: 1973 flops and 108 accumulator registers in every tile, 40732 flops in all
-   u_tile_00       43.0     399.2       323.6-341.3       199.8-211.7       475.3        60.2
-   u_tile_01       43.0     399.2       323.6-341.3       199.8-211.7       487.8        57.6
-   u_tile_02       43.0     399.2       323.6-341.3       199.8-211.7       473.0        60.4
-   u_tile_03       43.0     399.2       323.4-341.1       199.6-211.5       483.1        53.6
-   u_tile_04       43.0     399.2       324.1-341.8       200.0-211.9       474.0        60.3
-   u_tile_05       43.0     399.2       324.1-341.8       199.9-211.8       487.1        58.1
-   u_tile_06       43.0     399.2       323.4-341.1       199.4-211.4       475.7        60.3
-   u_tile_07       43.0     399.2       323.3-341.0       199.3-211.3       195.8        62.4
-   u_tile_08       43.0     399.2       323.3-341.0       199.3-211.3       477.8        60.1
-   u_tile_09       43.0     399.2       323.4-341.1       199.4-211.4       488.4        57.1
-   u_tile_10       43.0     399.2       324.1-341.8       199.9-211.8       473.7        60.1
-   u_tile_11       43.0     399.2       324.1-341.8       200.0-211.9       481.6        54.4
-   u_tile_12       43.0     399.2       323.4-341.1       199.6-211.5       468.6        60.0
-   u_tile_13       43.0     399.2       323.6-341.3       199.8-211.7       487.7        57.7
-   u_tile_14       43.0     399.2       323.6-341.3       199.8-211.7       469.0        60.2
-   u_tile_15       43.0     399.2       323.6-341.3       199.8-211.7           -           -
-   PASS insertion at slow: 371.2 ps at most (595 allowed)
-   PASS skew at slow: 47.8 ps (100 allowed)
-   PASS insertion at fast: 234.0 ps at most (595 allowed)
-   PASS skew at fast: 34.7 ps (100 allowed)
-
+   clock at SS: 40732 flops, insertion 323.3 to 371.2 ps, skew 47.8 ps; worst setup 20.5 ps, worst hold 21.0 ps
+   PASS setup at SS: 20.5 ps
+   PASS hold at SS: 21.0 ps
    FLAT TIMING PASS
 
-The columns are the worst setup slack into the accumulators at SS and FF, the
-clock insertion to the tile's flops at SS and FF, and the setup slack at SS
-and the hold slack at FF of the hop to the next tile. The loop and insertion
-figures are alike in every tile because the tiles share one layout and the
-tree lands their clock pins within 1 ps of each other. The hop from tile 7 to
-tile 8 runs through the east margin and has the least setup slack.
+   PASS parasitics at fast: 717 drivers of 224648 cells without parasitics
+   clock at FF: 40732 flops, insertion 199.3 to 234.0 ps, skew 34.6 ps; worst setup 219.7 ps, worst hold 5.3 ps
+   worst hold ends at FF:
+          5.3 ps  u_cluster_input.spare_beat[31]$_SDFF_PP0_/D from cl_data[31]
+          6.5 ps  u_tile_01/u_result.res_out_data[81]$_SDFF_PP0_/SI from u_tile_01/g_lane[4].u_lane.test_offset[3]$_SDFF_PP0_/QN
+   PASS setup at FF: 219.7 ps
+   PASS hold at FF: 5.3 ps
+   FLAT TIMING PASS
+
+The two corners' tables are printed by two runs and set side by side here.
+The loop and insertion figures are alike in every tile because the tiles
+share one layout and the tree lands their clock pins within 1 ps of each
+other. The hop from tile 7 to tile 8 runs through the east margin and has the
+least setup slack. Each run took about 10 minutes and 5 GB.

@@ -1,18 +1,18 @@
 name,figure,value
 abelia_sc,bench_interval_cycles,48
 abelia_sc,bench_latency_cycles,141
-abelia_sc,cell_area_um2,5638.48
+abelia_sc,cell_area_um2,5649.81
 abelia_sc,core_area_um2,79833.9
 abelia_sc,die_area_um2,82533.9
 abelia_sc,excepted_endpoints,40
 abelia_sc,exceptions,3
-abelia_sc,hold_slack_ns,0.006082
+abelia_sc,hold_slack_ns,0.007789
 abelia_sc,period_ns,0.8888
-abelia_sc,power_mw,124.059
-abelia_sc,setup_slack_ns,0.025564
+abelia_sc,power_mw,124.094
+abelia_sc,setup_slack_ns,0.017043
 abelia_sc,synth_cells,21139
 abelia_sc,timed_endpoints,50492
-abelia_sc,wire_length_um,310590
+abelia_sc,wire_length_um,311838
 road_tile,bench_interval_cycles,48
 road_tile,bench_latency_cycles,141
 road_tile,cell_area_um2,1768.6

@@ -131,3 +131,7 @@ the margin. One was looked at in the layout: the GCUT.AUX.1 marker of window
 13 sits on the gate cut at the east edge of a DECAPx1 fill cell, whose gate
 lies 15 nm beyond the grown window and so was not cut out with it. The fill
 list and the router's via choice were therefore left as they were.
+
+Flat timing of this layout then found the inputs' hold 4.4 ps short at FF
+against the mean clock arrival over every flop of the block. The ECO stage
+that followed, and the full sign-off of its layout, are in ``top_eco.rst``.

@@ -13,20 +13,21 @@ phi. It is built on ASAP7 at 1.125 GHz as sixteen hardened road tiles
 
 Figures come from the runs named in the last column, whose commits are in
 [runs/README.rst](runs/README.rst): the tile's sign-off used RTL 8f2e1e0 and
-flow 8a321c3, the top's layout and its sign-off runs flow 5058af2, and the
-testbench figures come from commit 81d1520. Figures that rest on the tile's views or on
+flow 8a321c3, the top's routed layout flow 5058af2 and its ECO stage and
+final sign-off 7cbfcad, flat timing de7b059, and the testbench figures come
+from commit 81d1520. Figures that rest on the tile's views or on
 the SRAM's typical-only view are estimates.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Clock, functional | 888.8 ps at SS (0.63 V, 100 C), uncertainty 27/8 ps, 5% OCV | setup +20.5 ps (tile), +25.6 ps (top) | sign-off of each level |
-| Hold | met at FF and SS | +6.5 ps (tile), +6.1 ps (top), at FF | sign-off of each level |
+| Clock, functional | 888.8 ps at SS (0.63 V, 100 C), uncertainty 27/8 ps, 5% OCV | setup +20.5 ps (tile), +17.0 ps (top); +20.5 ps flat | sign-off of each level; `scripts/flat_timing.tcl` |
+| Hold | met at FF and SS | at FF: +6.5 ps (tile), +7.8 ps (top), +5.3 ps flat | sign-off of each level; `scripts/flat_timing.tcl` |
 | Scan shift mode | 100 MHz | setup +4.67 ns (tile), +6.00 ns (top); all 40 chains shift through | sign-off; `scripts/scan_shift.tcl` |
-| Clock insertion, every flop | 595 ps at most | 371 ps at SS, 234 ps at FF | `scripts/flat_timing.tcl` |
-| Clock skew, every flop | 100 ps at most | 47.8 ps at SS, 34.7 ps at FF | `scripts/flat_timing.tcl` |
-| Port registers of neighbouring tiles | within 20 ps | within 0.5 ps at SS | top clock report |
+| Clock insertion, every flop | 595 ps at most | 371.2 ps at SS, 234.0 ps at FF | `scripts/flat_timing.tcl` |
+| Clock skew, every flop | 100 ps at most | 47.8 ps at SS, 34.6 ps at FF | `scripts/flat_timing.tcl` |
+| Port registers of neighbouring tiles | within 20 ps | within 0.6 ps at SS, 0.4 ps at FF | top clock report (`make top-eco`) |
 | Accumulate loop, every tile | closes in one cycle | +43.0 ps at SS in every tile | `scripts/flat_timing.tcl` |
-| Port budgets | 400 ps in, 355 ps out, from the mean arrival | met | sign-off `sdc`, `slack` |
+| Port budgets | 400 ps in, 355 ps out, from the mean arrival | met against the mean of the top's registers (sign-off) and of every flop (flat) | sign-off `sdc`, `slack` |
 | Throughput | one event per 48 cycles | 48 cycles | testbench, `FIGURE interval_cycles` |
 | Latency | 180 cycles at most | 167 cycles, worst over all runs | testbench, `FIGURE latency_cycles` |
 | Tile hop | 4 cycles at most | 3 cycles | specification, testbench |
@@ -50,12 +51,14 @@ levels are well inside either.
 
 Both levels are signed off: SIGNOFF PASS for the tile
 ([runs/tile_signoff.rst](runs/tile_signoff.rst)) and for the top, DRC
-included ([runs/top_signoff.rst](runs/top_signoff.rst)). Nothing stands on a
-pending list. Flat timing of the same layouts, with the port budgets counted
-from the mean clock arrival over every flop of the block (the tiles' flops
-included, which sign-off of the top does not see), shows hold at FF of
--4.65 ps at the cluster inputs (`scripts/flat_timing.tcl`, worst hold line);
-this is not yet repaired.
+included ([runs/top_eco.rst](runs/top_eco.rst)). Nothing stands on a
+pending list. The top's routed layout first passed as it came from the router
+([runs/top_signoff.rst](runs/top_signoff.rst)), but flat timing, which counts
+the port budgets from the mean clock arrival over every flop of the block,
+the tiles' included, found the cluster inputs 4.4 ps short of hold at FF. An
+ECO stage on the routed top (`make top-eco`) repaired the inputs' hold
+against a mean 15 ps earlier than the top's own, with 150 hold buffers, and
+the whole sign-off was run again on its layout.
 
 The project's own checks pass on the final layouts: the floorplan and scan
 targets, the scan shift through all 40 chains, the four-state reset
