@@ -81,3 +81,9 @@ give them hold take from their setup. In flat timing, where the reference is
 the earlier mean, the same paths gain that back, and the worst setup stays
 the tile's own (+20.5 ps). The scan shift simulation of all 40 chains and the
 SLVT share (6.2%) pass on the ECO's netlist.
+
+DRC judges 171 of the die's 855 windows, drawn by a seed. A second draw on
+the same layout (``signoff run ... --only drc --seed 1``, 30 minutes) also
+passed, with markers only in the stock rules (127,682). Located by the
+position of their cell shapes, the two draws covered about 235 distinct
+windows, 97 of them in both.

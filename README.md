@@ -71,7 +71,8 @@ Liberty views and on the SRAM's typical-only view, so the top's slacks are
 estimates; sign-off counts each SRAM at its Liberty power plus the 3 mW of the
 limits (9.2 mW), which is pessimistic for the IR drop; DRC, as sign-off runs
 it on ASAP7, checks a fifth of each die's 10 um windows (171 of 855 at the
-top), drawn with more weight where the wires are dense.
+top), drawn with more weight where the wires are dense; a second draw on the
+top passed as well, and the two covered about 235 windows.
 
 ## Building and testing
 
