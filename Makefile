@@ -107,9 +107,11 @@ signoff:
 	$(SIGNOFF) run signoff/abelia_sc.toml
 	$(MAKE) checks
 
-# The README's picture of the signed-off top, 900 pixels wide
-doc-picture:
+# The pictures of the signed-off layouts in doc/pictures: the top 900 pixels
+# wide, the tile 300 pixels wide in 64 colours
+doc-picture: tile-routed-picture
 	convert $(TOP_BUILD)/abelia_sc_routed.png -resize 900x doc/pictures/abelia_sc_routed.png
+	convert $(TILE_BUILD)/road_tile_routed.png -resize 300x -colors 64 doc/pictures/road_tile_routed.png
 
 ci:
 	bash .ci/run

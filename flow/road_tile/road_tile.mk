@@ -50,7 +50,7 @@ TILE_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	-o $(abspath $(TILE_RESULTS))/1_2_yosys.v -o $(abspath $(TILE_RESULTS))/1_2_yosys.sdc
 
 .PHONY: tile-synth tile-floorplan tile-place tile-cts tile-clock-report tile-route tile-final tile-eco \
-	tile-views tile-picture tile-equivalence
+	tile-views tile-picture tile-routed-picture tile-equivalence
 
 # Synthesis
 tile-synth: $(TILE_NETLIST)
@@ -135,6 +135,11 @@ tile-views: $(TILE_GDS) flow/road_tile/views.tcl
 # Picture of the placed tile
 tile-picture: $(TILE_PLACED_DEF)
 	$(TILE_ENV) QT_QPA_PLATFORM=offscreen openroad -exit flow/road_tile/picture.tcl > $(TILE_BUILD)/picture.log 2>&1
+
+# Picture of the routed tile
+tile-routed-picture: $(TILE_FINAL_DEF)
+	$(TILE_ENV) PICTURE_DEF=$(TILE_FINAL_DEF) TILE_PICTURE=$(TILE_BUILD)/road_tile_routed.png QT_QPA_PLATFORM=offscreen \
+		openroad -exit flow/road_tile/picture.tcl > $(TILE_BUILD)/routed_picture.log 2>&1
 
 # Equivalence of the placed netlist with the RTL
 tile-equivalence: $(TILE_PLACED_DEF)
