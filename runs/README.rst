@@ -30,8 +30,11 @@ top, M6 tracks at 36 nm     5058af2   GDS              pass             pass    
 top, sign-off trial 2       5058af2   sign-off         +25.6 ps  0      +6.1 ps   0         0 router see top_signoff.rst
 top, sign-off without DRC   5058af2   28 checks pass   +25.6 ps  0      +6.1 ps   0         not run  5,638 um2 cells, 68.9%
 top, full sign-off          5058af2   SIGNOFF PASS     +25.6 ps  0      +6.1 ps   0         0        5,638 um2 cells, 68.9%
+flat, top before ECO        de7b059   FAIL hold at FF  not run          -4.4 ps                      FF run only
 top, ECO: input hold        7cbfcad   GDS              +16.7 ps  0      +8.3 ps   0         0        150 hold buffers
 top, full sign-off of ECO   7cbfcad   SIGNOFF PASS     +17.0 ps  0      +7.8 ps   0         0        5,650 um2 cells, 68.9%
+top, DRC draw seed 1        7cbfcad   drc PASS                                              0        171 windows, about 70 new
+flat, top after ECO         de7b059   FLAT TIMING PASS +20.5 ps  0      +5.3 ps                      both corners
 =========================== ========= ================ ========= ====== ========= ========= ======== =======================
 
 Commits of the top's back-end runs are the one that holds the scripts in

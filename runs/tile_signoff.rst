@@ -67,3 +67,7 @@ reset values of chain flags that ride an idle beat to tile 15's unconnected
 output, one is a payload-register clock gate of lane 7, whose bits a seed
 beat never uses, and one treats idle beats as seed beats in lane 0's payload
 path, which no later stage reads on an idle beat.
+
+The routed tile of this sign-off is pictured in
+``doc/pictures/road_tile_routed.png``, made by ``make doc-picture`` from the
+tile's final DEF.

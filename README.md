@@ -60,6 +60,15 @@ ECO stage on the routed top (`make top-eco`) repaired the inputs' hold
 against a mean 15 ps earlier than the top's own, with 150 hold buffers, and
 the whole sign-off was run again on its layout.
 
+Open: no target and no check. Left as they are, and listed here so that they
+are not lost: the ECO's buffers moved the top's worst setup from +25.6 ps to
++17.0 ps (input paths from `sc_ready` and `cl_data`); the hand-off netlists
+hold 592 hold buffers in the tile, many of them behind its chain inputs,
+whose minimum input budget is 0 ps, and 4,282 in the top; four mutant survivors at
+each level change nothing at the top's ports ([runs/mutants.rst](runs/mutants.rst)).
+Pictures of both routed layouts are in [doc/pictures](doc/pictures)
+(`make doc-picture`).
+
 The project's own checks pass on the final layouts: the floorplan and scan
 targets, the scan shift through all 40 chains, the four-state reset
 simulation, flat timing across the hierarchy, the SLVT share and the IR split
