@@ -86,7 +86,7 @@ top passed as well, and the two covered about 235 windows.
 ## Building and testing
 
 The project needs the ASAP7 platform of OpenROAD-flow-scripts (`FLOW_HOME`,
-default `/opt/orfs/flow`), OpenROAD, Yosys, Verilator, Python 3 and the
+default `/opt/orfs/flow`), OpenROAD, Yosys, Verilator, Python 3, ImageMagick (for `make doc-picture`) and the
 machine's sign-off command `signoff`, which is the project's sign-off. The
 synthesis, layout, simulation and equivalence tools, their versions and the
 steps each one runs are listed in [tools/README.rst](tools/README.rst).
@@ -99,6 +99,8 @@ steps each one runs are listed in [tools/README.rst](tools/README.rst).
 | `make place` | both levels through placement |
 | `make signoff` | every level from RTL to GDS, the sign-off of each, and the project's own checks |
 | `make views` | the hand-off views in `build/handoff` |
+| `make top-eco` | the top's ECO stage on its routed layout, which sign-off judges |
+| `make doc-picture` | the pictures of both routed layouts in `doc/pictures` |
 
 `build/` holds everything that is built and is never committed.
 
