@@ -50,3 +50,9 @@ max = 48
 [[goal]]
 figure = "bench_max_latency_cycles"
 max = 180
+
+# Outline: two rows of eight tiles with 10 um channels and the west column
+# (443.0 x 186.3 um die).
+[[goal]]
+figure = "die_area_um2"
+max = 83000
