@@ -472,8 +472,12 @@ skew over all flops         100 ps        tile 40 ps, top 50 ps; port registers 
 static IR drop per rail     2.5% of 0.7 V top 1.7% to the tile pins, tile 0.8% from the
                                           landing points, 3 mW per SRAM
 SLVT cells                  32%           per partition; flops and clock buffers LVT or RVT
-cells                       tile 23,000,  first synthesis: tile 10,502 (1,984 flops), top
-                            top 17,000    21,252 with the tiles as cells (9,164 registers)
+cells                       tile 21,000,  planned from the first synthesis (tile 10,502
+                            top 34,000    cells, 1,984 flops) at twice its count; top
+                                          21,252 with the tiles as cells (9,164 registers)
+die area                    tile 2,950    the tile's outline at 58% (34.29 x 85.86 um) and
+                            um2, top      the top's (443.0 x 186.3 um)
+                            83,000 um2
 =========================== ============= ==============================================
 
 Port budgets count from the mean clock arrival at the registers: 400 ps of

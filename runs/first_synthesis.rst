@@ -22,9 +22,12 @@ to 443.0 x 186.3 um.
 
 The top is above its planned 17,000 because every data register has a
 synchronous reset and the output buffer alone holds 47 x 64 flops; the plan
-expected about 19,000 for the same reasons. Both counts stay inside the 1.5
-times margin of the limits' planned sizes, which are themselves twice the
-requirements' figures (46,000 and 34,000 cells).
+expected about 19,000 for the same reasons.
+
+At RTL freeze the specification's planned size of the tile was corrected from
+this synthesis: about 10,500 cells, with a limit of 21,000 cells (twice it),
+which the size check allows up to 31,500 synthesized cells. The top's limit
+stays at 34,000 cells. Both levels are well inside them.
 
 Later RTL changes moved the tile to 10,177 cells and 1,973 registers (commit
 342cb6f): two equal first-beat registers became one, and the product lost a
