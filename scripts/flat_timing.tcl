@@ -7,7 +7,11 @@
 # Inputs default to the layouts and parasitics that sign-off exports for
 # each level under build/signoff. Each can be named in the environment:
 #   TOP_NETLIST, TOP_SPEF_SLOW, TOP_SPEF_FAST, TILE_NETLIST, TILE_SPEF_SLOW, TILE_SPEF_FAST
-# (TOP_SPEF or TILE_SPEF gives one file for both corners).
+# (TOP_SPEF or TILE_SPEF gives one file for both corners). FLAT_SPEF_SLOW,
+# FLAT_SPEF_FAST or FLAT_SPEF name a joined file to read instead of joining
+# the levels. FLAT_DIR is the work folder (default build/checks/flat_timing),
+# which receives the joined SPEF and the per-instance report instances_SS.csv
+# or instances_FF.csv.
 
 set insertion_limit 595.0
 set skew_limit 100.0
@@ -59,11 +63,21 @@ set tile_spef(fast) [setting TILE_SPEF_FAST [setting TILE_SPEF build/signoff/roa
 set platform [setting PLATFORM_DIR [setting FLOW_HOME /opt/orfs/flow]/platforms/asap7]
 set kit_libs [file join $platform lib NLDM]
 
+set flat_spef [setting FLAT_SPEF_[string toupper $corner] [setting FLAT_SPEF ""]]
+set work [setting FLAT_DIR build/checks/flat_timing]
+file mkdir $work
+set report $work/instances_$corner_name.csv
+file delete $report
+
 puts "corner: $corner_name"
-puts "top: $top_netlist, $top_spef($corner)"
-puts "tile: $tile_netlist, $tile_spef($corner)"
-set inputs [list $top_netlist $tile_netlist $top_spef($corner) $tile_spef($corner) constraints/abelia_sc.sdc]
-foreach path $inputs {
+puts "netlists: $top_netlist, $tile_netlist"
+if {$flat_spef eq ""} {
+    set inputs [list $top_spef($corner) $tile_spef($corner)]
+} else {
+    set inputs [list $flat_spef]
+}
+puts "parasitics: [join $inputs {, }]"
+foreach path [list $top_netlist $tile_netlist {*}$inputs constraints/abelia_sc.sdc] {
     if {![file readable $path]} {
         verdict input 0 "cannot read $path"
         finish
@@ -105,15 +119,17 @@ for {set index 0} {$index < $tiles} {incr index} {
 
 # Parasitics
 # The timer keeps one set of parasitics for each corner, and a second
-# read_spef replaces the first, so the levels are joined into one file.
-set work build/checks/flat_timing
-file mkdir $work
-set flat $work/$corner.spef
-if {[catch {exec python3 scripts/flat_spef.py $top_spef($corner) $tile_spef($corner) $flat {*}$instances} message]} {
-    verdict "parasitics at $corner" 0 "joining the levels failed: $message"
-    finish
+# read_spef replaces the first, so the levels are joined into one file. A
+# net at a tile pin gets the top's wires and the tile's in one section.
+if {$flat_spef eq ""} {
+    set flat_spef $work/$corner.spef
+    if {[catch {exec python3 scripts/flat_spef.py $top_spef($corner) $tile_spef($corner) $flat_spef {*}$instances} message]} {
+        verdict "parasitics at $corner_name" 0 "joining the levels failed: $message"
+        finish
+    }
+    puts $message
 }
-read_spef -corner $corner $flat
+read_spef -corner $corner $flat_spef
 
 # Constraints
 # The port budgets count from the mean clock arrival, which the constraints
@@ -123,17 +139,184 @@ set SIGNOFF_MODE func
 read_sdc constraints/abelia_sc.sdc
 set_propagated_clock [all_clocks]
 
-# Unannotated nets
-# A few drivers of constants have no wires. More than 1% of the cells means
-# that a level's parasitics did not match its netlist.
-set cell_count [llength [get_cells -hierarchical *]]
-with_output_to_variable annotation "report_parasitic_annotation -name $corner"
-if {[regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
-    verdict "parasitics at $corner" [expr {$unannotated <= 0.01 * $cell_count}] \
-        "$unannotated drivers of $cell_count cells without parasitics"
-} else {
-    verdict "parasitics at $corner" 0 "annotation report not understood"
+proc examples {items} {
+    if {[llength $items] == 0} {
+        return ""
+    }
+    set shown [join [lrange $items 0 9] ", "]
+    if {[llength $items] > 10} {
+        append shown ", ..."
+    }
+    return " ($shown)"
 }
+
+# Unannotated drivers
+# The report lists the drivers that have no parasitics, and then those whose
+# parasitics miss some of their loads, each followed by the loads.
+with_output_to_variable annotation "report_parasitic_annotation -report_unannotated"
+set listed {}
+set list ""
+foreach line [split $annotation "\n"] {
+    if {[regexp {^Found (\d+) (partially )?unannotated drivers\.$} $line -> count partly]} {
+        set list [expr {$partly eq "" ? "unannotated" : "partial"}]
+        dict set listed $list $count
+        set $list {}
+    } elseif {$list ne "" && [regexp {^ (\S+)$} $line -> name]} {
+        lappend $list $name
+    }
+}
+if {[dict size $listed] != 2 || [llength $unannotated] != [dict get $listed unannotated]
+        || [llength $partial] != [dict get $listed partial]} {
+    verdict "parasitics at $corner_name" 0 "annotation report not understood"
+    finish
+}
+
+# Each unannotated driver by kind
+# Accepted are drivers of nothing (an unused input port, or an output left
+# open) and tie cells. The last tile's chain outputs reach no top net, so
+# their tile wires stay under the instance, where the timer does not look.
+proc flat_net {pin} {
+    if {[$pin is_top_level_port]} {
+        set net [[$pin term] net]
+    } else {
+        set net [$pin net]
+    }
+    if {$net eq "NULL"} {
+        return ""
+    }
+    $net highest_connected_net
+}
+
+set kinds {}
+set rejected {}
+set open_drivers {}
+set wire_loads {}
+foreach name $unannotated {
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL"} {
+        lappend rejected "$name (not found)"
+        continue
+    }
+    set net [flat_net $pin]
+    set loads {}
+    if {$net ne ""} {
+        set loads [sta::net_load_pins $net]
+    }
+    lappend wire_loads {*}$loads
+    if {[$pin is_top_level_port]} {
+        set kind "unused input ports"
+        set detail [regsub {\[\d+\]$} $name {}]
+    } else {
+        set cell [get_property [$pin instance] ref_name]
+        set kind "open outputs"
+        set detail "[regsub {_ASAP7_\w+$} $cell {}]/[regsub {\[\d+\]$} [get_property $pin lib_pin_name] {}]"
+        if {[string match TIE* $cell]} {
+            set kind "tie cells"
+        } elseif {$net ne "" && $net ne [$pin net]} {
+            set kind "tile outputs open at the top"
+            set detail [lindex [split $name /] 0]
+        }
+    }
+    if {[llength $loads] == 0} {
+        lappend open_drivers $pin
+    } elseif {$kind ne "tie cells"} {
+        set kind "drivers with loads"
+        set detail $name
+        lappend rejected $name
+    }
+    dict incr kinds "$kind: $detail"
+}
+puts "unannotated drivers at $corner_name, by kind:"
+dict for {kind count} $kinds {
+    puts [format "  %6d  %s" $count $kind]
+}
+verdict "unannotated drivers at $corner_name" [expr {[llength $rejected] == 0}] \
+    "[llength $unannotated] without parasitics, [llength $rejected] of no accepted kind[examples $rejected]"
+verdict "partly annotated drivers at $corner_name" [expr {[llength $partial] == 0}] \
+    "[llength $partial] drivers whose parasitics miss loads[examples $partial]"
+
+# None on a timed path
+# A missing wire delays only the paths that run along it to one of its
+# loads, so those loads are searched. An open output can still sit inside a
+# timed path, as a full adder's unused CON does, from which its SN arc starts.
+# It has no wire, and its load of 0 fF is exact, so it is only counted.
+proc paths_through {pins corner} {
+    if {[llength $pins] == 0} {
+        return {}
+    }
+    find_timing_paths -through $pins -corner $corner -path_delay min_max \
+        -group_path_count 1000 -endpoint_path_count 1
+}
+
+set timed {}
+foreach path [paths_through $wire_loads $corner] {
+    lappend timed [format "%s to %s (%.1f ps)" [get_full_name [get_property $path startpoint]] \
+        [get_full_name [get_property $path endpoint]] [sta::time_sta_ui [$path slack]]]
+}
+set unwired [dict create]
+foreach pin $open_drivers {
+    dict set unwired $pin 0
+}
+foreach path [paths_through $open_drivers $corner] {
+    foreach pin [[$path path] pins] {
+        if {[dict exists $unwired $pin]} {
+            dict set unwired $pin 1
+        }
+    }
+}
+set inside [dict keys [dict filter $unwired value 1]]
+verdict "unannotated wires off timed paths at $corner_name" [expr {[llength $timed] == 0}] \
+    "[llength $timed] timed paths along them[examples $timed]; [llength $inside] open outputs inside timed paths[examples [lmap pin $inside {get_full_name $pin}]]"
+
+# Nets at the tile pins
+# Every net between a tile pin and the top, the hops from one tile to the
+# next among them, must carry the top's wires joined to the tile's.
+set not_annotated [dict create]
+foreach name [concat $unannotated $partial] {
+    dict set not_annotated $name 1
+}
+set hops 0
+set boundary 0
+set open_pins 0
+set bad_nets {}
+foreach instance $instances {
+    foreach pin [get_pins $instance/*] {
+        set net [flat_net $pin]
+        if {$net eq ""} {
+            incr open_pins
+            continue
+        }
+        set net_name [get_full_name $net]
+        if {[info exists seen($net_name)]} {
+            continue
+        }
+        set seen($net_name) 1
+        set drivers [sta::net_driver_pins $net]
+        set loads [sta::net_load_pins $net]
+        if {[llength $loads] == 0} {
+            incr open_pins
+            continue
+        }
+        set from [lsort -unique [lmap end $drivers {lindex [split [get_full_name $end] /] 0}]]
+        set to [lsort -unique [lmap end $loads {lindex [split [get_full_name $end] /] 0}]]
+        if {[llength $from] == 1 && [llength $to] == 1 && $from in $instances && $to in $instances && $from ne $to} {
+            incr hops
+        } else {
+            incr boundary
+        }
+        if {[llength $drivers] == 0} {
+            lappend bad_nets "$net_name (no driver)"
+        }
+        foreach driver $drivers {
+            if {[dict exists $not_annotated [get_full_name $driver]]} {
+                lappend bad_nets $net_name
+                break
+            }
+        }
+    }
+}
+verdict "tile pin nets at $corner_name" [expr {[llength $bad_nets] == 0 && $hops > 0}] \
+    "[expr {$hops + $boundary}] nets, $hops from tile to tile and $boundary between a tile and the top, [llength $bad_nets] without parasitics[examples $bad_nets]; $open_pins tile pins open at the top"
 
 # Registers
 # Flops only, without the clock gates and SRAMs
@@ -262,6 +445,21 @@ for {set index 0} {$index < $tiles} {incr index} {
     puts $row
 }
 puts ""
+
+# Per-instance report
+# A row passes when its loop closes and its latest insertion is within the cap.
+set stream [open $report w]
+puts $stream "instance,corner,loop_slack_ps,insertion_min_ps,insertion_max_ps,insertion_limit_ps,result"
+foreach name $instances {
+    set loop_slack [expr {$slack($name) eq "" ? "" : [format %.1f $slack($name)]}]
+    lassign [lmap value $clock($name) {format %.1f $value}] earliest latest
+    set ok [expr {$slack($name) ne "" && $slack($name) >= 0 && $clock($name) ne ""
+                  && [lindex $clock($name) 1] <= $insertion_limit}]
+    puts $stream [join [list $name $corner_name $loop_slack $earliest $latest [format %.0f $insertion_limit] \
+        [expr {$ok ? "pass" : "fail"}]] ,]
+}
+close $stream
+puts "per-instance report: $report"
 
 # Whole block
 # The worst setup and hold over every timed end, and the worst few hold ends
