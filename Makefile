@@ -15,7 +15,7 @@ include flow/abelia_sc/abelia_sc.mk
 LEVELS = road_tile abelia_sc
 SIGNOFF = signoff
 
-.PHONY: all help bench cases place early floorplan-check floorplan-check-tile floorplan-check-top print-kit-lefs tile-views-placed checks views signoff doc-picture ci clean
+.PHONY: all help bench cases place early floorplan-check floorplan-check-tile floorplan-check-top print-kit-lefs tile-views-placed checks views handoff-timing signoff doc-picture ci clean
 
 all: place
 
@@ -70,42 +70,101 @@ tile-views-placed: $(TILE_PLACED_DEF) flow/road_tile/views_placed.tcl
 	done
 
 # Project checks, on the layouts that sign-off exported
+# Each check runs to its end and keeps its log in build/checks.
+CHECKS_DIR = build/checks
+
 checks:
-	tclsh scripts/scan_shift.tcl road_tile
-	tclsh scripts/scan_shift.tcl abelia_sc
-	tools/xcheck.sh
-	FLAT_CORNER=slow sta -no_splash -exit scripts/flat_timing.tcl
-	FLAT_CORNER=fast sta -no_splash -exit scripts/flat_timing.tcl
-	tclsh scripts/slvt_share.tcl
-	python3 scripts/ir_split.py
+	mkdir -p $(CHECKS_DIR)
+	@failed=""; \
+	check() { \
+		name=$$1; shift; \
+		if "$$@" > $(CHECKS_DIR)/$$name.log 2>&1; then \
+			echo "PASS $$name: $$(tail -1 $(CHECKS_DIR)/$$name.log)"; \
+		else \
+			echo "FAIL $$name, last lines of $(CHECKS_DIR)/$$name.log:"; tail -15 $(CHECKS_DIR)/$$name.log; \
+			failed="$$failed $$name"; \
+		fi; \
+	}; \
+	check scan_shift_road_tile tclsh scripts/scan_shift.tcl road_tile; \
+	check scan_shift_abelia_sc tclsh scripts/scan_shift.tcl abelia_sc; \
+	check reset_xcheck tools/xcheck.sh; \
+	check flat_timing_slow env FLAT_CORNER=slow sta -no_splash -exit scripts/flat_timing.tcl; \
+	check flat_timing_fast env FLAT_CORNER=fast sta -no_splash -exit scripts/flat_timing.tcl; \
+	check slvt_share tclsh scripts/slvt_share.tcl; \
+	check ir_split python3 scripts/ir_split.py; \
+	if [ -n "$$failed" ]; then echo "checks failed:$$failed"; exit 1; fi
 
 # Hand-off views of the signed-off layouts
-# The top's come from its ECO stage, the layout that sign-off judges.
+# The top's come from its ECO stage, the layout that sign-off judges, and its
+# timing models and SPEF from sign-off's extraction. Sign-off extracts every
+# corner with one rule set, so one SPEF of each level is handed off.
 HANDOFF = build/handoff
+TOP_SIGNOFF_DIR = build/signoff/abelia_sc
+TILE_SIGNOFF_DIR = build/signoff/road_tile
+TOP_TYPICAL_LIBS = $(KIT_TYPICAL_LIBS) $(TOP_TILE_VIEWS)/road_tile_typical.lib $(TOP_SRAM_LIB)
 
 views:
-	mkdir -p $(HANDOFF)
-	for corner in slow fast; do \
-		libs="$(TOP_SLOW_LIBS)"; [ $$corner = fast ] && libs="$(TOP_FAST_LIBS)"; \
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/logs
+	for corner in slow typical fast; do \
+		case $$corner in \
+			slow) libs="$(TOP_SLOW_LIBS)"; extraction=SS ;; \
+			typical) libs="$(TOP_TYPICAL_LIBS)"; extraction=TT ;; \
+			fast) libs="$(TOP_FAST_LIBS)"; extraction=FF ;; \
+		esac; \
 		PLATFORM_DIR=$(PLATFORM_DIR) VIEW_CORNER=$$corner VIEW_LIBS="$$libs" NO_DRIVING_CELL=1 \
-			TOP_FINAL=$(TOP_SIGNED_ODB) TOP_SDC=$(TOP_SDC) TOP_SPEF=$(TOP_SIGNED_SPEF) HANDOFF_DIR=$(HANDOFF) \
-			$(call run_layout,flow/abelia_sc/handoff.tcl,$(HANDOFF)/$$corner.log) || exit 1; \
+			TOP_FINAL=$(TOP_SIGNED_ODB) TOP_SDC=$(TOP_SDC) TOP_SPEF=$(TOP_SIGNOFF_DIR)/parasitics/$$extraction.spef \
+			HANDOFF_DIR=$(HANDOFF) \
+			$(call run_layout,flow/abelia_sc/handoff.tcl,$(HANDOFF)/logs/$$corner.log) || exit 1; \
 	done
 	cp $(TOP_SIGNED_GDS) $(HANDOFF)/abelia_sc.gds
-	cp $(TOP_SDC) $(HANDOFF)/
-	cp $(TOP_SIGNED_SPEF) $(HANDOFF)/abelia_sc.spef
-	cp build/road_tile/road_tile.gds build/road_tile/views/road_tile.lef $(HANDOFF)/
+	cp $(TOP_SIGNOFF_DIR)/parasitics/SS.spef $(HANDOFF)/abelia_sc.spef
+	HANDOFF_DIR=$(HANDOFF) TOP_NETLIST=$(HANDOFF)/abelia_sc.v sta -no_splash -exit scripts/handoff_sdc.tcl \
+		> $(HANDOFF)/logs/sdc.log 2>&1
+	cp $(TILE_GDS) $(TILE_VIEWS)/road_tile.lef $(HANDOFF)/
+	cp $(TILE_VIEWS)/road_tile_slow.lib $(TILE_VIEWS)/road_tile_typical.lib $(TILE_VIEWS)/road_tile_fast.lib $(HANDOFF)/
 	cp $(TILE_RESULTS)/6_final.v $(HANDOFF)/road_tile.v
-	cp $(TILE_RESULTS)/6_final.spef $(HANDOFF)/road_tile.spef
-	ls -l $(HANDOFF)
+	cp $(TILE_SIGNOFF_DIR)/parasitics/SS.spef $(HANDOFF)/road_tile.spef
+	cp $(CHECKS_DIR)/flat_timing/instances_SS.csv $(HANDOFF)/flat_instances_SS.csv
+	cp $(CHECKS_DIR)/flat_timing/instances_FF.csv $(HANDOFF)/flat_instances_FF.csv
+	python3 scripts/handoff_manifest.py $(HANDOFF)
+
+# The hand-off SDC of each mode against sign-off's slacks, at each corner
+handoff-timing:
+	mkdir -p $(HANDOFF)/logs
+	@failed=""; \
+	for mode in func shift; do \
+		for corner in SS TT FF; do \
+			log=$(HANDOFF)/logs/timing_$${mode}_$$corner.log; \
+			if HANDOFF_DIR=$(HANDOFF) TOP_NETLIST=$(HANDOFF)/abelia_sc.v HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner \
+				sta -no_splash -exit scripts/handoff_timing.tcl > $$log 2>&1; then \
+				echo "PASS $$mode $$corner"; \
+			else \
+				echo "FAIL $$mode $$corner:"; grep -E '^FAIL' $$log; failed="$$failed $$mode/$$corner"; \
+			fi; \
+		done; \
+	done; \
+	if [ -n "$$failed" ]; then echo "handoff-timing failed:$$failed"; exit 1; fi
 
 # Every level to GDS, its sign-off, then the project's checks
+# The flow stages stop the run when they fail. Sign-off and the checks run to
+# their end at both levels, and the run fails afterwards if any of them failed.
+# Thread counts stay pinned (TILE_THREADS, TOP_THREADS, SIGNOFF_JOBS), since a
+# layout repeats exactly only at the same count.
+SIGNOFF_JOBS ?= 12
+SIGNOFF_ARGS ?=
+
 signoff:
 	$(MAKE) tile-final tile-views
-	$(SIGNOFF) run signoff/road_tile.toml
-	$(MAKE) top-final top-eco
-	$(SIGNOFF) run signoff/abelia_sc.toml
-	$(MAKE) checks
+	$(MAKE) top-place
+	$(MAKE) top-cts top-route top-final top-eco
+	failed=""; \
+	$(SIGNOFF) run signoff/road_tile.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || failed="$$failed road_tile"; \
+	$(SIGNOFF) run signoff/abelia_sc.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || failed="$$failed abelia_sc"; \
+	$(MAKE) floorplan-check || failed="$$failed floorplan-check"; \
+	$(MAKE) checks || failed="$$failed checks"; \
+	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi; \
+	echo "make signoff passed"
 
 # The pictures of the signed-off layouts in doc/pictures: the top 900 pixels
 # wide, the tile 300 pixels wide in 64 colours

@@ -1,0 +1,203 @@
+# Worst setup and hold of the top under one hand-off SDC, against sign-off's figures
+#
+# Usage: HANDOFF_MODE=func|shift HANDOFF_CORNER=SS|TT|FF [HANDOFF_SDC=FILE] sta -no_splash -exit scripts/handoff_timing.tcl
+
+package require json
+
+set tolerance 2.0
+set failures 0
+
+proc verdict {name ok detail} {
+    global failures
+    if {$ok} {
+        puts "PASS $name: $detail"
+    } else {
+        puts "FAIL $name: $detail"
+        incr failures
+    }
+}
+
+proc finish {} {
+    global failures
+    if {$failures > 0} {
+        puts "HANDOFF TIMING FAIL ($failures items)"
+        exit 1
+    }
+    puts "HANDOFF TIMING PASS"
+    exit 0
+}
+
+proc setting {name default} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} {
+        return $::env($name)
+    }
+    return $default
+}
+
+# Mode and corner
+set mode [setting HANDOFF_MODE ""]
+set corner [setting HANDOFF_CORNER ""]
+if {$mode ni {func shift} || $corner ni {SS TT FF}} {
+    verdict arguments 0 "HANDOFF_MODE must be func or shift and HANDOFF_CORNER SS, TT or FF, not '$mode' and '$corner'"
+    finish
+}
+
+# Inputs
+set sdc [setting HANDOFF_SDC [file join [setting HANDOFF_DIR build/handoff] abelia_sc_$mode.sdc]]
+set netlist [setting TOP_NETLIST build/handoff/abelia_sc.v]
+set spef [setting TOP_SPEF_$corner build/signoff/abelia_sc/parasitics/$corner.spef]
+set tile_views [setting TILE_VIEWS build/road_tile/views]
+set platform [setting PLATFORM_DIR [setting FLOW_HOME /opt/orfs/flow]/platforms/asap7]
+set report [setting SIGNOFF_REPORT build/signoff/abelia_sc/report.json]
+set kit_libs $platform/lib/NLDM
+
+# The kit's own libraries, as an integrator has them. Sign-off reads a copy
+# of the SEQ libraries whose clock gates keep their rising edge in shift mode.
+set libs {}
+foreach vt {LVT RVT SLVT} {
+    foreach {group release} {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz SIMPLE 211120.lib.gz SEQ 220123.lib} {
+        lappend libs $kit_libs/asap7sc7p5t_${group}_${vt}_${corner}_nldm_$release
+    }
+}
+lappend libs [setting SRAM_LIB $kit_libs/fakeregfile_64x64.lib]
+lappend libs $tile_views/road_tile_[dict get {SS slow TT typical FF fast} $corner].lib
+
+puts "mode $mode, corner $corner"
+puts "constraints: $sdc"
+puts "design: $netlist, $spef"
+foreach path [concat [list $sdc $netlist $spef $report] $libs] {
+    if {![file readable $path]} {
+        verdict input 0 "cannot read $path"
+        finish
+    }
+}
+
+# Sign-off's figures
+set channel [open $report]
+set text [read $channel]
+close $channel
+if {[catch { dict get [json::json2dict $text] figures } figures]} {
+    verdict "sign-off figures" 0 "cannot read the figures of $report: $figures"
+    finish
+}
+foreach check {setup hold} {
+    set key ${check}_slack_${mode}_${corner}_ns
+    if {![dict exists $figures $key]} {
+        verdict "sign-off figures" 0 "$key not in $report"
+        finish
+    }
+    set signoff($check) [expr {1000.0 * [dict get $figures $key]}]
+}
+
+# Self-contained constraints
+# The file must stand alone in any reader, so it may not source a file, read
+# the environment or call sign-off's arrival procedures.
+set channel [open $sdc]
+set text [read $channel]
+close $channel
+set line_number 0
+set outside {}
+foreach line [split $text \n] {
+    incr line_number
+    if {[regexp {^\s*source\s|env\(|at_mean_arrival|mean_clock_arrival|clock_arrival::} $line]} {
+        lappend outside $line_number
+    }
+}
+verdict "self-contained" [expr {![llength $outside]}] \
+    [expr {[llength $outside] ? "the file reaches outside itself at line [join $outside {, }]" : "no source, environment or sign-off procedure"}]
+
+# Design
+foreach lib $libs {
+    read_liberty $lib
+}
+read_verilog $netlist
+link_design abelia_sc
+read_spef $spef
+
+# Constraints of the corner
+set abelia_sc_corner $corner
+if {[catch { read_sdc $sdc } message]} {
+    verdict constraints 0 "read_sdc stopped: $message"
+    finish
+}
+
+# Unannotated nets
+# Drivers whose net reaches nothing (unused SRAM and input bits, the last
+# tile's chain outputs) have no wires. Every other driver must be annotated.
+with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+if {[regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+    set loaded {}
+    foreach name [lrange [split $annotation \n] 1 end] {
+        set name [string trim $name]
+        if {$name eq "" || [string match Found* $name]} continue
+        if {[llength [get_ports -quiet $name]]} {
+            set net [get_nets -quiet $name]
+        } elseif {[llength [get_pins -quiet $name]]} {
+            set net [get_nets -quiet -of_objects [get_pins $name]]
+        } else {
+            lappend loaded "$name (not found)"
+            continue
+        }
+        if {[llength $net] && [llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] > 1} {
+            lappend loaded $name
+        }
+    }
+    if {[llength $loaded]} {
+        verdict parasitics 0 "[llength $loaded] drivers with loads have no parasitics: [lrange $loaded 0 4]"
+    } else {
+        verdict parasitics 1 "every driver with a load is annotated ($unannotated without loads are not)"
+    }
+} else {
+    verdict parasitics 0 "annotation report not understood"
+}
+
+# Registers without a rising clock
+# The kit's clock gate passes no rising edge in this timer once its test
+# enable is held high, so in shift mode the gated registers go untimed.
+set registers [all_registers -clock_pins]
+set unclocked 0
+sta::worst_slack_cmd max
+foreach pin $registers {
+    set paths [[lindex [$pin vertices] 0] path_iterator rise max]
+    set clocked 0
+    while {[$paths has_next]} {
+        if {[regexp {\(clock prop\)} [[$paths next] tag]]} {
+            set clocked 1
+        }
+    }
+    $paths finish
+    if {!$clocked} {
+        incr unclocked
+    }
+}
+if {$unclocked} {
+    puts "note: $unclocked of [llength $registers] register clock pins get no rising clock edge, so their paths are not timed"
+}
+
+# Worst setup and hold
+proc worst {delay} {
+    set found {}
+    foreach path [find_timing_paths -path_delay $delay -group_path_count 1 -endpoint_path_count 1] {
+        set slack [sta::time_sta_ui [$path slack]]
+        if {![llength $found] || $slack < [lindex $found 0]} {
+            set found [list $slack [get_full_name [get_property $path startpoint]] \
+                [get_full_name [get_property $path endpoint]]]
+        }
+    }
+    return $found
+}
+
+foreach {check delay} {setup max hold min} {
+    set found [worst $delay]
+    if {![llength $found]} {
+        verdict "$check $mode $corner" 0 "no timed path"
+        continue
+    }
+    lassign $found slack start end
+    puts [format "%-5s %+9.3f ps  %s to %s" $check $slack $start $end]
+    set difference [expr {$slack - $signoff($check)}]
+    verdict "$check $mode $corner" [expr {abs($difference) <= $tolerance}] \
+        [format "hand-off %+.3f ps, sign-off %+.3f ps, difference %+.3f ps (%.0f ps allowed)" \
+            $slack $signoff($check) $difference $tolerance]
+}
+finish
