@@ -60,3 +60,29 @@ third waits in the skid buffer behind two full             low while both halves
 halves and leaves 218 cycles after its end                 marker has been accepted
 marker
 ================================================ ========= ================================================ ==============================================
+
+Hand-off review
+===============
+
+Before hand-off, the signed-off block, its records and its views were reviewed
+in the same way. The findings and their fixes:
+
+================================================ ========= ================================================ ==============================================
+Failing case                                     Severity  Fix                                              Covered by
+================================================ ========= ================================================ ==============================================
+The README and the run table combine figures of  serious   One ``make signoff`` from an empty build at one   Run record *Clean sign-off run*; README
+five commits (tile, top, its ECO, flat timing,             commit, and every figure of the README from it
+testbench), so no one build is shown signed off
+Flat timing reports 717 drivers without          serious   The flat SPEF joins each net at a tile pin from  ``scripts/flat_timing.tcl`` at SS and FF; run
+parasitics and passes; behind them, every net              both levels; unannotated drivers are judged by   record *Flat timing across the hierarchy*,
+at a tile pin, the hops included, was timed                kind and against timed paths, and a net at a     section Nets at the tile pins
+without wire                                               tile pin without parasitics fails
+The README calls 46,000 cells the tile's         minor     The limits at RTL freeze plan the tile at        Sign-off ``size``; README
+planned size                                               10,502 cells, with a limit of 21,000
+The hand-off SDC sources the sign-off command's  serious   A generated SDC per mode, with the budgets'      ``make handoff-timing``
+helper and reads its mode from the environment,            clock arrival written out for each corner        record *Hand-off SDC against sign-off*
+so no other timer can read it
+The per-instance report of flat timing is only   minor     Flat timing writes a CSV per corner, and         Manifest of ``make views``
+in a run record, not in the hand-off                       ``make views`` hands both off
+The README's status rests on the separate runs   minor     Status written from the clean run                README, run record *Clean sign-off run*
+================================================ ========= ================================================ ==============================================

@@ -3,72 +3,211 @@ Abelia-SC integration notes
 =============================
 
 Abelia-SC is delivered as one hard macro, ``abelia_sc``, with the sixteen road
-tiles and the eight strip SRAMs inside it. This note lists what the chip needs
-to place, connect, time and test it. Port behaviour is in *Abelia-SC interface*
-and the function in *Abelia-SC specification*.
+tiles and the eight strip SRAMs inside it. This note gives what the chip needs
+to place, connect, clock, time, power and test it. Port behaviour is in
+*Abelia-SC interface* and the function in *Abelia-SC specification*. Every
+figure here comes from the clean build and sign-off run in the run record
+*Clean sign-off run*, at the commit named there.
 
-Hand-off views
-==============
+Outline and pins
+================
 
-``make views`` rebuilds every view from a clean checkout into ``build/handoff``.
+The macro is 443.016 x 186.3 um (82,534 um2), with the origin at its lower
+left corner. Signals use M1 to M7, and M8 and M9 carry only the supply mesh,
+which covers the whole macro (see Power).
 
-============================= ==================================================
-View                          Use
-============================= ==================================================
-``abelia_sc.gds``             layout, tiles and SRAM abstracts merged
-``abelia_sc.lef``             abstract for chip placement and routing
-``abelia_sc.v``               final netlist, with ``road_tile`` as a cell
-``abelia_sc_{slow,fast}.lib`` timing views, written one corner per session
-``abelia_sc.sdc``             functional and shift constraints
-``abelia_sc.spef``            parasitics of the top from the flow's extraction
-``road_tile.gds``, ``.lef``   the tile's layout and abstract
-``road_tile.v``, ``.spef``    the tile's netlist and parasitics, for flat timing
-============================= ==================================================
+============= ====== ========================================================= =====
+Edge          Layer  Pins                                                      Count
+============= ====== ========================================================= =====
+south         M5     ``cl_data`` (147 bits), ``cl_ready``, ``scan_en``,        173
+                     ``scan_in`` (23), ``clk``
+south         M7     ``cl_data`` (109 bits), ``cl_valid``, ``rst_n``,          128
+                     ``scan_in`` (17)
+north         M5     ``sc_data`` (43 bits), ``sc_ready``, ``scan_out`` (23)    67
+north         M7     ``sc_data`` (21 bits), ``sc_valid``, ``scan_out`` (17)    39
+whole macro   M9     ``VDD`` and ``VSS`` straps                                2
+============= ====== ========================================================= =====
+
+Clusters enter on the south edge, under the tile rows, and superclusters
+leave on the north edge, so the clustering partition sits south of the macro
+and the sorter north of it. The LEF abstract gives every pin's exact shape.
 
 Clock
 =====
 
-``clk`` is the only clock, 888.8 ps in functional mode and 10 ns in scan shift.
-Its pin sits on the south edge under the middle of the tile rows. Insertion from
-the pin to any flop, tiles included, is budgeted at 595 ps and skew at 100 ps.
-The sorter and the clustering partition are balanced to that insertion delay, so
-the ports are timed from the mean clock arrival at the port registers: 400 ps
-of outside delay on ``cl_*`` and 355 ps on ``sc_*``.
+``clk`` is the only clock: 888.8 ps (1.125 GHz) in functional mode and 10 ns
+in scan shift. It enters on M5 at x = 254.5 um on the south edge, under the
+middle of the tile rows. The tree inside the macro runs from that pin to every
+flop, the tiles' included.
 
-The inputs' minimum outside delay is 0 ps from that mean. The block's own
-registers give two means: over the top's flops alone (218.1 ps at FF, the
-reference of the top's sign-off) and over every flop with the tiles' included
-(10.7 ps earlier). Hold at the inputs is met against both: at least +7.8 ps
-at FF against the first and +5.3 ps against the second (the run records
-*Top ECO: hold at the inputs against the block's mean clock arrival* and
-*Flat timing across the hierarchy*).
+The insertion delay from the pin to the flops, measured by flat timing with
+both levels' netlists and parasitics:
+
+====== ================== ======= ===================================
+Corner Pin to flop (ps)   Skew    Tiles' flops (ps)
+====== ================== ======= ===================================
+SS     323.5 to 371.2     47.7 ps 325.3 to 344.0
+FF     200.9 to 234.0     33.1 ps 200.9 to 213.6
+====== ================== ======= ===================================
+
+Both stay inside the 595 ps insertion cap and the 100 ps skew budget, so the
+chip's tree can balance the macro to the neighbouring partitions at 595 ps
+with at least 224 ps to spare at SS. The per-instance report gives the range
+for each tile instance. For balancing, the macro behaves as one sink whose
+internal latency is the mean over the top's registers in the next table,
+about 347 ps at SS and 219 ps at FF.
+
+Port budgets
+============
+
+Every port is registered next to its pin. The budgets count from the mean
+clock arrival over the top's registers, measured in the signed-off layout.
+The constraints take one register nearest that mean as the reference:
+
+====== ============================ ===================================
+Corner Mean arrival at the top's    Reference register, early and
+       registers (ps)               late arrival (ps)
+====== ============================ ===================================
+SS     347.0                        318.3 and 375.8
+TT     265.6                        245.5 and 285.7
+FF     219.2                        203.5 and 234.8
+====== ============================ ===================================
+
+At each interface the chip must meet these, with the clock edge taken as the
+edge that reaches the macro's registers at that arrival:
+
+====================================== ==================================================
+Interface                              What the chip must meet
+====================================== ==================================================
+``cl_*``, ``sc_ready``, ``rst_n`` in   a new value no earlier than the edge (0 ps hold
+                                       budget), and stable by 400 ps after it
+``sc_*``, ``cl_ready`` out             each output changes after the edge and is stable
+                                       by 888.8 - 355 ps after it, so the chip's capture
+                                       has 355 ps
+``scan_in``, ``scan_en`` in            shift mode: 3 ns after the edge at most, 0 ps hold
+``scan_out`` out                       shift mode: 3 ns budget on the chip's side
+====================================== ==================================================
+
+The hand-off SDC of each mode (``abelia_sc_func.sdc``, ``abelia_sc_shift.sdc``)
+writes these budgets out in plain SDC, with the reference arrival as a figure
+for each corner. Set ``abelia_sc_corner`` to SS, TT or FF before reading it (SS
+is the default). Read with the hand-off netlist, SPEF and Liberty, it gives
+sign-off's functional slacks to 0.001 ps at every corner (run record
+*Hand-off SDC against sign-off*, section Results).
+
+Hold at the ports is at least +7.8 ps at FF against the top's mean. Against
+the mean over every flop of the macro, which is the reference that flat
+timing uses, the cluster inputs keep +5.7 ps (``cl_data[31]``).
 
 Reset
 =====
 
-``rst_n`` is synchronous and active low. It passes three register stages before
-it reaches any flop, so a reset takes effect three edges after the pin is
-sampled low. ``cl_ready`` and ``sc_valid`` fall one edge after the pin is
-sampled low and rise three edges after it is sampled high. No asynchronous reset
-is used, so the reset needs a running clock.
+``rst_n`` is synchronous and active low, and needs a running clock. It passes
+three register stages before it reaches the logic. If ``rst_n`` is sampled
+low at edge ``t``, ``cl_ready`` and ``sc_valid`` are low after edge ``t + 1``,
+and every flop is in reset after edge ``t + 3``. Once it is sampled high at
+edge ``t'`` and after, the logic runs from edge ``t' + 3``.
 
-Power
-=====
+=============== ================================= =====================================
+Port            While reset is asserted           First cycle after reset
+=============== ================================= =====================================
+``cl_ready``    low                               high after edge ``t' + 3``; a beat
+                                                  offered in that cycle is taken
+``sc_valid``    low                               low until the first supercluster
+``sc_data``     not valid                         not valid until ``sc_valid``
+``scan_out``    chain data only in shift mode     as in reset
+=============== ================================= =====================================
 
-The macro takes VDD and VSS on M9 straps, 2 um wide in pairs every 6 um,
-running the full height. The static drop was judged with a flip-chip bump at
-every site of a 30 um checkerboard, VDD and VSS alternating, each bump a 20 um
-pad on the straps under it (``make top-bumps`` writes the points). A coarser
-bump pitch raises the drop: 40 um gave 2.2 to 2.8% at the top alone. M8 and M9 carry only power. The static drop inside the
-macro is budgeted at 1.7% of 0.7 V from the chip's bumps to the tile pins and
-0.8% inside a tile, with 3 mW for each SRAM. Signals use M1 to M7.
+A reset clears every event in flight and every buffered word, and returns the
+configuration (seed threshold, road table) to its reset values. The SRAM
+contents are not cleared.
 
 Scan
 ====
 
-Every flop is a scan flop. ``scan_en`` high selects shift, and it is also the
-test enable of every clock gate. There are 40 chains: chains 0 to 31 each run
-through two neighbouring tiles, and chains 32 to 39 hold the top's own flops.
-The chain cells have only an inverting output, so data comes out of a chain
-inverted once for each flop (the scan shift script shows the expected
-pattern).
+Every flop is a scan flop, with a multiplexed scan input. ``scan_en`` high
+selects shift, and it is also the test enable of every clock gate. It must be
+held low in functional mode. There are 40 chains, shifted at 100 MHz:
+
+========== =============================================== ==============
+Chains     Flops                                           Length
+========== =============================================== ==============
+0 to 31    two neighbouring tiles each (a tile has four)   986 to 988
+32 to 39   the top's own flops                             1,145 or 1,146
+========== =============================================== ==============
+
+The chain cells have only an inverting output, so a bit comes out of a chain
+inverted once for each flop that it passes. ``scripts/scan_shift.tcl``
+simulates every chain on the final netlists and prints the expected pattern.
+No ATPG patterns are delivered.
+
+Power
+=====
+
+The supply is an M8/M9 mesh over the whole macro: 2 um straps in VDD/VSS
+pairs every 6 um on both layers, landing on the tiles' M5 straps and on the
+SRAM stacks' own grids. The chip connects VDD and VSS to the M9 straps.
+Sign-off judged the static drop with a flip-chip bump at every site of a 30 um
+checkerboard, VDD and VSS alternating, each a 20 um pad on the straps under
+it. A coarser bump pitch raises the drop (40 um gave 2.2 to 2.8% at the top
+alone).
+
+============ ============ ============ ============ ==========================
+Rail         Top          Tile         Sum          Limit
+============ ============ ============ ============ ==========================
+VDD          1.30%        0.32%        1.62%        2.5% of 0.7 V
+VSS          1.46%        0.29%        1.75%        2.5% of 0.7 V
+============ ============ ============ ============ ==========================
+
+The limit is shared as 1.7% for the top, from the bumps to the tile pins, and
+0.8% inside a tile. Sign-off counted each SRAM at its Liberty power plus
+3 mW, about 9.2 mW in all, against the requirement's 3 mW, so the SRAM share
+of the drop is pessimistic. The macro draws 124.1 mW at TT under the
+testbench's sustained workload run (``test=workload``), of which the sixteen
+tiles and eight SRAMs draw 115.0 mW.
+
+Views and what they rest on
+===========================
+
+``make views`` writes every view from the signed-off databases into
+``build/handoff``. Its manifest lists each file, what it is, and the commit
+and run that it comes from, and checks that the layouts and the tile's views
+equal the files that sign-off read.
+
+======================================= =======================================================
+View                                    Content
+======================================= =======================================================
+``abelia_sc.gds``                       layout with fill, decap and tap cells, with the tiles
+``abelia_sc.lef``                       abstract for placement and routing
+``abelia_sc.v``                         netlist without fill, decap and tap cells
+``abelia_sc_{slow,typical,fast}.lib``   timing models at SS, TT and FF
+``abelia_sc.spef``                      sign-off's extraction (one rule set for every corner)
+``abelia_sc_{func,shift}.sdc``          constraints by mode
+``road_tile.gds``, ``road_tile.lef``    the tile's layout and abstract
+``road_tile_{slow,typical,fast}.lib``   the tile's timing models at SS, TT and FF
+``road_tile.v``, ``road_tile.spef``     the tile's netlist and parasitics, for flat timing
+``flat_instances_{SS,FF}.csv``          per tile instance: loop slack and insertion range
+``MANIFEST.txt``                        each file with its size, hash and source
+======================================= =======================================================
+
+The timing models are written one corner a session, from the constraints
+without the driving cell, since the model would otherwise count the port's
+driver into every arc.
+
+Timing at the top rests on the tile's Liberty views and on the SRAM's
+typical-only view (with twice the derate), so the top's slacks are estimates.
+Flat timing removes the first of these and gives the per-instance figures
+(accumulate loop +43.0 ps at SS in every tile). The SRAM's power is an
+estimate for the same reason.
+
+Not checked
+===========
+
+* The hand-off SDCs were read by the open timer only. In shift mode, the
+  kit's stock clock-gate model disables its clock arc while ``scan_en`` is
+  high, so a timer reading it leaves the registers behind the clock gates
+  untimed, and shift hold comes out 1.4 to 2.5 ps better than sign-off's,
+  which times them (run record *Hand-off SDC against sign-off*, section
+  Shift hold).
+* DRC at the top is sampled by sign-off: each run judges 171 of 855 windows.
+* No ATPG, dynamic IR drop or electromigration check was run.

@@ -35,6 +35,9 @@ top, ECO: input hold        7cbfcad   GDS              +16.7 ps  0      +8.3 ps 
 top, full sign-off of ECO   7cbfcad   SIGNOFF PASS     +17.0 ps  0      +7.8 ps   0         0        5,650 um2 cells, 68.9%
 top, DRC draw seed 1        7cbfcad   drc PASS                                              0        171 windows, about 70 new
 flat, top after ECO         de7b059   FLAT TIMING PASS +20.5 ps  0      +5.3 ps                      both corners
+clean make signoff          9c689e3   SIGNOFF PASS x2  +17.0 ps  0      +7.8 ps   0         0        89 minutes, all checks
+hand-off SDC, functional    9c689e3   timing matches   +17.0 ps         +7.8 ps                      within 0.001 ps
+hand-off SDC, shift         9c689e3   hold 2.3 ps off  +6,001 ps        +7.8 ps                      SS and TT fail 2 ps
 =========================== ========= ================ ========= ====== ========= ========= ======== =======================
 
 Commits of the top's back-end runs are the one that holds the scripts in
@@ -58,5 +61,8 @@ Records
   ``tile_signoff.rst``: the tile's back end and sign-off
 * ``top_clock_tree.rst``, ``top_power_grid.rst``, ``top_route.rst``,
   ``top_signoff.rst``: the top's back end and sign-off
+* ``clean_signoff.rst``: the clean ``make signoff`` run that release 1.0
+  rests on
+* ``handoff_sdc.rst``: the hand-off SDC against sign-off
 * ``flat_timing.rst``: the whole block, flat, one corner a session
 * ``top_eco.rst``: hold at the inputs repaired on the routed top

@@ -86,3 +86,102 @@ The loop and insertion figures are alike in every tile because the tiles
 share one layout and the tree lands their clock pins within 1 ps of each
 other. The hop from tile 7 to tile 8 runs through the east margin and has the
 least setup slack. Each run took about 10 minutes and 5 GB.
+
+Nets at the tile pins
+---------------------
+
+Both corners above passed with ``717 drivers of 224648 cells without
+parasitics``, inside an allowance of 1% of the cells. Listed with
+``report_parasitic_annotation -report_unannotated``, the 717 turned out to be
+drivers of nothing:
+
+===== ===================================================================
+Count Kind
+===== ===================================================================
+96    unused input ports, ``cl_data`` bits 40 to 63 of each word
+81    full-adder carry outputs (``FAx1/CON``) left open, 17 in the top and
+      4 in each tile
+232   SRAM read data left open, 29 bits of each of the eight SRAMs
+308   chain outputs of ``u_tile_15``, open at the top
+===== ===================================================================
+
+The same report has a second list, which the old check never read:
+``Found 6879 partially unannotated drivers``. These were all the nets at the
+tile pins, each driver followed by the load that its parasitics lacked::
+
+   u_tile_00/output399/Y
+    u_tile_01/input5/A
+
+A net that crosses a tile boundary is one net in the flat design, and the
+timer looks up its parasitics under the top's part. That section ended at
+the tile pin, while the tile's wires from the port to its buffer stayed in a
+section under the instance, which the timer never read. The driver or load
+inside the tile was therefore not a node of the network, and the timer took
+the net as having no wire at all. ``report_net _15076_`` (``u_tile_00`` to
+``u_tile_01``, ``res_out_data[0]``) gave a wire capacitance of 0.0000 fF.
+
+``flat_spef.py`` now writes each net at a tile pin as one section: the
+top's wires and the tile's port net, joined at the pin node that both files
+name. It joins all 795 port nets of each instance but the last, whose 308
+chain outputs reach no top net. The same net then reads 1.3392 fF of wire,
+and the second list is empty.
+
+The 1% allowance is gone. The script now fails on an unannotated driver that
+drives something (tie cells apart), on any partly annotated driver, on a
+timed path along a wire without parasitics, and on a net at a tile pin whose
+driver lacks complete parasitics. The open carry outputs lie inside timed
+paths, because the adder's ``SN`` arcs start at ``CON``, but they have no
+wire and a load of 0 fF, so they are counted and pass. In the clean sign-off
+run (commit 9c689e3, run record *Clean sign-off run*), both corners pass::
+
+   unannotated drivers at SS, by kind:
+         96  unused input ports: cl_data
+         81  open outputs: FAx1/CON
+        232  open outputs: fakeregfile_64x64/rdata_out
+        308  tile outputs open at the top: u_tile_15
+   PASS unannotated drivers at SS: 717 without parasitics, 0 of no accepted kind
+   PASS partly annotated drivers at SS: 0 drivers whose parasitics miss loads
+   PASS unannotated wires off timed paths at SS: 0 timed paths along them; 81 open outputs inside timed paths (...)
+   PASS tile pin nets at SS: 6879 nets, 5519 from tile to tile and 1360 between a tile and the top, 0 without parasitics; 308 tile pins open at the top
+
+To see the check fail, the section of one hop net (``_14087_``,
+``u_tile_03`` to ``u_tile_04``, ``sat_out_data[100]``) was deleted from the
+clean sign-off run's joined SPEF at SS (``slow.spef``), and the file was
+given to the script through ``FLAT_SPEF``, with ``FLAT_DIR`` a scratch
+folder. Three items fail and the run exits with 1::
+
+   FAIL unannotated drivers at SS: 718 without parasitics, 1 of no accepted kind (u_tile_03/output492/Y)
+   FAIL unannotated wires off timed paths at SS: 2 timed paths along them (u_tile_03/g_lane[2].u_lane.sat_out_data[30]$_SDFF_PP0_/QN to u_tile_04/g_lane[2].u_lane.in_data[30]$_SDFF_PP0_/D (165.9 ps), ...)
+   FAIL tile pin nets at SS: 6879 nets, 5519 from tile to tile and 1360 between a tile and the top, 1 without parasitics (_14087_); 308 tile pins open at the top
+   FLAT TIMING FAIL (3 items)
+
+With the wires at the tile pins counted, the figures move as follows (ps;
+before: the earlier script of de7b059 on the separate runs' exports; after:
+the clean sign-off run, whose sign-off figures equal the separate runs'):
+
+================================ ============= ============= ============= =============
+Figure                           SS before     SS after      FF before     FF after
+================================ ============= ============= ============= =============
+loop slack, every tile           +43.0         +43.0         +399.2        +399.2
+insertion, tile flops            323.3-341.8   325.3-344.0   199.3-211.9   200.9-213.6
+insertion, all flops             323.3-371.2   323.5-371.2   199.3-234.0   200.9-234.0
+skew                             47.8          47.7          34.6          33.1
+worst hop setup (``u_tile_07``)  +195.8        +169.4        +542.7        +528.2
+worst hop hold (``u_tile_03``)   +137.5        +143.5        +53.6         +56.5
+worst setup                      +20.5         +20.5         +219.7        +215.3
+worst hold                       +21.0         +21.0         +5.3          +5.7
+================================ ============= ============= ============= =============
+
+The tiles' clock insertion grows by 1.5 to 2 ps, the tile's clock wire from
+its pin to the first buffer. At SS every hop loses 8 to 26 ps of setup and
+gains 6 to 21 ps of hold, the most on the long hop from tile 7 to tile 8.
+The worst setup at FF is still the path from ``scan_in[17]`` through the
+top's buffers into the chain of ``u_tile_08``. Its last net now carries the
+tile's wire too, and the tile's scan input buffer takes 22.5 ps instead of
+18.8. The worst hold at FF is still ``cl_data[31]`` into
+``u_cluster_input.spare_beat[31]``.
+
+Each corner took about 10.5 minutes in the clean sign-off run, the join
+about 1.5 minutes of that. The per-instance figures of each corner are also
+written to ``instances_SS.csv`` and ``instances_FF.csv`` in the work folder,
+every row ``pass``; ``make views`` hands both off.

@@ -1,0 +1,124 @@
+Hand-off SDC against sign-off
+=============================
+
+The top's constraints count every port budget from the mean clock arrival
+over the top's registers, which ``constraints/abelia_sc.sdc`` measures in the
+routed layout with sign-off's procedure ``at_mean_arrival``. For the
+hand-off we write one self-contained SDC for each mode with
+``scripts/handoff_sdc.tcl``, in which that arrival stands as a figure for
+each corner, and we time the signed-off top under it with
+``scripts/handoff_timing.tcl`` against sign-off's own figures
+(``build/signoff/abelia_sc/report.json``). Both scripts are described in
+``scripts/README.rst``. All figures are in ps.
+
+What was run
+------------
+
+The generator ran on the hand-off netlist ``build/handoff/abelia_sc.v`` with
+sign-off's extraction of the ECO layout (``parasitics/SS.spef``, ``TT.spef``
+and ``FF.spef``), the kit's libraries of each corner, the tile's views and
+the SRAM's typical view. It found at every corner the same reference
+register as sign-off::
+
+   SS: u_output_buffer.entry[37].data[7]$_DFF_P_/CLK early 318.277 late 375.811 ps (mean 347.042 ps)
+   TT: u_strip_writer.g_strip[6].write_data[12]$_SDFF_PP0_/CLK early 245.487 late 285.665 ps (mean 265.578 ps)
+   FF: u_strip_writer.g_strip[5].write_data[30]$_SDFF_PP0_/CLK early 203.488 late 234.836 ps (mean 219.162 ps)
+
+The middle of early and late is 347.044, 265.576 and 219.162 ps, which is
+the arrival that sign-off records at its reference pin. Within ``make
+views``, the generator took 5.3 minutes for its five sessions and wrote
+``abelia_sc_func.sdc`` and ``abelia_sc_shift.sdc`` to ``build/handoff``.
+``make handoff-timing`` then ran the timing script for both modes at SS, TT
+and FF, one run after the other, in 4.8 minutes.
+
+Results
+-------
+
+The figures below are those of ``make views`` and ``make handoff-timing`` on
+the build of the clean sign-off run (commit 9c689e3, run record *Clean
+sign-off run*), from 08:21 to 08:32 UTC after that run.
+
+===== ====== ========= ========= ======== ======== ======
+Mode  Corner Setup     Setup     Hold     Hold     Result
+             sign-off  hand-off  sign-off hand-off
+===== ====== ========= ========= ======== ======== ======
+func  SS     +17.043   +17.044   +26.373  +26.373  PASS
+func  TT     +149.378  +149.378  +15.426  +15.426  PASS
+func  FF     +206.754  +206.754  +7.789   +7.789   PASS
+shift SS     +6001.258 +6001.258 +26.373  +28.640  FAIL
+shift TT     +6319.962 +6319.963 +15.426  +17.913  FAIL
+shift FF     +6500.615 +6500.615 +7.789   +9.181   PASS
+===== ====== ========= ========= ======== ======== ======
+
+Functional mode agrees with sign-off to 0.001 ps at every corner, on the
+same worst paths (setup at SS from ``sc_ready`` to
+``u_event_control.credits[5]``, hold at FF into
+``u_satellite_streamer.seed_payload[165]``). Shift setup agrees as well, on
+the chain output ``scan_out[12]``.
+
+The comparison fails as it should on a bad input. A copy of the functional
+SDC with the input ``-max`` budget raised from 400 to 420 ps, in our own
+folder and given with ``HANDOFF_SDC``, gave::
+
+   setup    -2.956 ps  sc_ready to u_event_control.credits[5]$_SDFF_PP1_/D
+   FAIL setup func SS: hand-off -2.956 ps, sign-off +17.043 ps, difference -19.999 ps (2 ps allowed)
+   HANDOFF TIMING FAIL (1 items)
+
+Shift hold
+----------
+
+In shift mode hold comes out 1.4 to 2.5 ps better than sign-off's, and the
+script prints why::
+
+   note: 7262 of 9188 register clock pins get no rising clock edge, so their paths are not timed
+   hold    +28.640 ps  u_phi_divider.side_4[0]$_DFF_P_/QN to u_phi_divider.remainder_4[9]$_DFF_P_/SI
+   FAIL hold shift SS: hand-off +28.640 ps, sign-off +26.373 ps, difference +2.267 ps (2 ps allowed)
+
+The cause is the library and not the SDC. Sign-off reads a copy of the kit's
+SEQ libraries in which the clock gates' conditional ``CLK`` to ``GCLK`` arc
+has no ``when``. We read the kit's own library, as an integrator would, and
+with ``scan_en`` held high the timer disables the gate's arc
+(``report_disabled_edges`` gives ``u_icg CLK GCLK constant SE=1``), so every
+register behind a clock gate loses its rising clock edge. Sign-off's worst
+shift hold path (``u_seed_picker.seed_data[2]`` to ``seed_data[3]``) is among
+them. To confirm this, we ran shift at SS once with sign-off's copies linked
+in place of the kit's SEQ files, and hold came out at +26.373 ps, as in
+sign-off, with every register clocked. The scripts keep reading the kit's own
+files.
+
+The same effect would have moved the reference register in shift mode, since
+the gated registers drop out of the mean (349.2 ps at SS over the 1,902
+flops that stay clocked). The generator therefore measures the arrival in functional
+mode for both modes. The clock tree is the same in both, and sign-off picks
+the same register in both.
+
+Other findings
+--------------
+
+A working copy of the generator (not kept) ran the measuring sessions in the
+layout tool's own timer. It picked another reference register at SS (mean
+347.068 against sign-off's 347.042 ps, early and late 320.698 and
+373.440 ps), and the functional SDC written from it gave setup at SS
++19.415 ps, 2.4 ps off sign-off's, so the sessions run in OpenROAD.
+
+``at_mean_arrival`` picks the register nearest the mean and leaves out
+macros, which it finds through OpenROAD's database. Sourced in sta, the project's SDC counts
+the 16 tile and 8 SRAM clock pins into the mean (346.747 against 347.042 ps
+at SS) and picks ``u_output_buffer.entry[2].data[23]``, which gave setup
++16.829 ps at SS against sign-off's +17.043 ps. The generator's sessions
+therefore run in openroad, with the netlist linked against the LEF views.
+
+For a reference pin, the timer takes the late arrival for every ``-max``
+delay and the early one for every ``-min`` delay, inputs and outputs alike,
+and gives no reconvergence credit. The hand-off SDC therefore adds the
+arrival to the input budgets and subtracts it from the output budgets (at SS
+the output ``-max`` delay is 355 - 375.811 ps).
+
+What was not checked
+--------------------
+
+The SDCs were read only by the open timer. The Tcl in them (a variable with
+a default, ``switch`` and ``expr``) is plain, but no other reader was tried.
+Shift hold of the gated registers is checked only by sign-off, with its
+copies of the libraries. The hand-off figures rest, like sign-off's, on the
+tile's views and the SRAM's typical view, so they are estimates.
