@@ -38,6 +38,7 @@ flat, top after ECO         de7b059   FLAT TIMING PASS +20.5 ps  0      +5.3 ps 
 clean make signoff          9c689e3   SIGNOFF PASS x2  +17.0 ps  0      +7.8 ps   0         0        89 minutes, all checks
 hand-off SDC, functional    9c689e3   timing matches   +17.0 ps         +7.8 ps                      within 0.001 ps
 hand-off SDC, shift         9c689e3   hold 2.3 ps off  +6,001 ps        +7.8 ps                      SS and TT fail 2 ps
+release run, both levels    b61bc67   SIGNOFF PASS x2  +17.0 ps  0      +7.8 ps   0         0        ``--release``, 67 minutes
 =========================== ========= ================ ========= ====== ========= ========= ======== =======================
 
 Commits of the top's back-end runs are the one that holds the scripts in

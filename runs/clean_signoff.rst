@@ -41,9 +41,9 @@ SLVT share and IR split                  08:18:38    0.1
 whole run, from 06:50:07 UTC             08:18:38   88.5
 ======================================== ========== ==========
 
-The separate runs of the same layouts gave the same sign-off figures to the
-last digit (section Against the separate runs): the build repeats exactly at
-these thread counts.
+The separate runs of each level gave the same sign-off figures to the last
+digit (section Against the separate runs), as a build that repeats at these
+thread counts should.
 
 Excerpts of the top's report (``build/signoff/abelia_sc``)::
 
@@ -157,6 +157,26 @@ up to 26 ps of setup at SS (the long hop from tile 7 to tile 8) and gain hold,
 the tiles' insertion grows by about 2 ps, and the worst FF setup, from
 ``scan_in[17]`` into the chain of ``u_tile_08``, loses 4.4 ps (run record
 *Flat timing across the hierarchy*, section Nets at the tile pins).
+
+Release run
+-----------
+
+Sign-off's release bars ran on the same build, from the same clone pulled to
+commit b61bc67, whose design files equal those of 9c689e3 (it adds the run
+records, the integration notes, the review findings and ``signoff/pending``,
+none of which a build step reads), with ``--release`` and an output folder of
+their own: the tile with 4 jobs from 08:46 to 09:07 UTC (21.2 minutes), the
+top with 12 jobs from 09:44 to 10:30 UTC (46.3 minutes). A first start of the
+top beside the tile at 08:46 ended at once, with exit status 1 and no log, and
+was started again on its own::
+
+   SIGNOFF PASS road_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS abelia_sc: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+``lock`` and ``record`` were judged and passed at both levels: the limits
+equal the specification's locked ones, and every main figure equals
+``runs/signoff.csv``. The slacks and the DRC draw (171 of 855 windows at the
+top) were those of the run above.
 
 Not run or not judged
 ---------------------
