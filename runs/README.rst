@@ -36,8 +36,10 @@ top, full sign-off of ECO   7cbfcad   SIGNOFF PASS     +17.0 ps  0      +7.8 ps 
 top, DRC draw seed 1        7cbfcad   drc PASS                                              0        171 windows, about 70 new
 flat, top after ECO         de7b059   FLAT TIMING PASS +20.5 ps  0      +5.3 ps                      both corners
 clean make signoff          9c689e3   SIGNOFF PASS x2  +17.0 ps  0      +7.8 ps   0         0        89 minutes, all checks
+flat check, hop net deleted 9c689e3   FLAT TIMING FAIL                                                       3 items, exit 1; as it should
 hand-off SDC, functional    9c689e3   timing matches   +17.0 ps         +7.8 ps                      within 0.001 ps
 hand-off SDC, shift         9c689e3   hold 2.3 ps off  +6,001 ps        +7.8 ps                      SS and TT fail 2 ps
+release run, top, 1st start b61bc67   exit 1, no log                                                         rerun on its own
 release run, both levels    b61bc67   SIGNOFF PASS x2  +17.0 ps  0      +7.8 ps   0         0        ``--release``, 67 minutes
 =========================== ========= ================ ========= ====== ========= ========= ======== =======================
 

@@ -61,6 +61,21 @@ Excerpts of the top's report (``build/signoff/abelia_sc``)::
    PASS  goals        3 of 3 items passed
      bench_max_interval_cycles 48 (at most 48), bench_max_latency_cycles 167 (at most 180), die_area_um2 82534 (at most 83000)
 
+Excerpts of the tile's report (``build/signoff/road_tile/report.json``)::
+
+   PASS  slack        30 of 30 items passed
+     setup/func/SS        0.020469 ns (at least 0), g_lane[3].u_lane.test_offset[3]$_SDFF_PP0_/QN to g_lane[3].u_lane.product[22]$_SDFF_PP0_/D
+     hold/func/FF         0.0065 ns (at least 0), g_lane[4].u_lane.test_offset[3]$_SDFF_PP0_/QN to u_result.res_out_data[81]$_SDFF_PP0_/SI
+     setup/shift/SS       4.669 ns (at least 0), sat_in_kind[1] to g_lane[7].u_lane.u_in_gate.u_icg/ENA
+   PASS  ir           2 of 2 items passed
+     drop/VDD             0.317 % (at most 0.8), 2.22 mV at clkbuf_leaf_2_clk (17.226, 70.47)
+     drop/VSS             0.286 % (at most 0.8), 2 mV at clkbuf_leaf_2_clk (17.226, 70.2)
+   PASS  drc          3 of 3 items passed, 507 s
+     deck                 ran 258 rules; markers in build/signoff/road_tile/drc/violations.txt
+     note: 12236 markers lie in 7 rules that stock blocks break too, and are not judged
+   PASS  goals        1 of 1 items passed
+     die_area_um2         2944.1 (at most 2950)
+
 Figures
 -------
 

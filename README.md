@@ -79,7 +79,8 @@ hand-off netlists that `make views` wrote from the clean run's build); the SLVT 
 SLVT in the top, which the leakage plan keeps to LVT and RVT; four mutant survivors at each level change
 nothing at the top's ports ([runs/mutants.rst](runs/mutants.rst)). Pictures
 of both routed layouts are in [doc/pictures](doc/pictures)
-(`make doc-picture`).
+(`make doc-picture`); drawn again on the clean run's build, they came out
+pixel for pixel the same as the committed ones.
 
 Known limits of what was checked: timing at the top rests on the tile's
 Liberty views and on the SRAM's typical-only view, so the top's slacks are
