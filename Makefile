@@ -15,7 +15,7 @@ include flow/abelia_sc/abelia_sc.mk
 LEVELS = road_tile abelia_sc
 SIGNOFF = signoff
 
-.PHONY: all help bench cases place early floorplan-check floorplan-check-tile floorplan-check-top print-kit-lefs tile-views-placed checks views handoff-timing signoff doc-picture ci clean
+.PHONY: all help bench cases place early floorplan-check floorplan-check-tile floorplan-check-top print-kit-lefs tile-views-placed checks hold-census views handoff-timing signoff doc-picture ci clean
 
 all: place
 
@@ -26,6 +26,7 @@ help:
 	@echo "make early            sign-off's early checks on the placed levels"
 	@echo "make floorplan-check  floorplan and scan targets of the placed levels"
 	@echo "make signoff          every level to GDS, then the whole sign-off"
+	@echo "make hold-census      hold buffers by class in both routed netlists"
 	@echo "make ci               what CI runs"
 
 # Reference model and cases
@@ -93,6 +94,12 @@ checks:
 	check slvt_share tclsh scripts/slvt_share.tcl; \
 	check ir_split python3 scripts/ir_split.py; \
 	if [ -n "$$failed" ]; then echo "checks failed:$$failed"; exit 1; fi
+
+# Hold buffers by class in the routed netlists of both levels
+hold-census:
+	mkdir -p $(CHECKS_DIR)
+	set -o pipefail; TILE_VIEWS=$(TILE_VIEWS) python3 scripts/hold_census.py --csv $(CHECKS_DIR)/hold_census.csv \
+		road_tile=$(TILE_RESULTS)/6_final.v abelia_sc=$(TOP_ECO)/abelia_sc_eco.v | tee $(CHECKS_DIR)/hold_census.txt
 
 # Hand-off views of the signed-off layouts
 # The top's come from its ECO stage, the layout that sign-off judges, and its
@@ -163,6 +170,7 @@ signoff:
 	$(SIGNOFF) run signoff/abelia_sc.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || failed="$$failed abelia_sc"; \
 	$(MAKE) floorplan-check || failed="$$failed floorplan-check"; \
 	$(MAKE) checks || failed="$$failed checks"; \
+	$(MAKE) hold-census || failed="$$failed hold-census"; \
 	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi; \
 	echo "make signoff passed"
 
