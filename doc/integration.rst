@@ -92,8 +92,22 @@ The hand-off SDC of each mode (``abelia_sc_func.sdc``, ``abelia_sc_shift.sdc``)
 writes these budgets out in plain SDC, with the reference arrival as a figure
 for each corner. Set ``abelia_sc_corner`` to SS, TT or FF before reading it (SS
 is the default). Read with the hand-off netlist, SPEF and Liberty, it gives
-sign-off's functional slacks to 0.001 ps at every corner (run record
-*Hand-off SDC against sign-off*, section Results).
+sign-off's setup and hold slacks in both modes to 0.001 ps at every corner
+(run record *Hand-off SDC against sign-off*, sections Results and Shift SDC
+with scan_en free).
+
+The shift SDC leaves ``scan_en`` free, where the block's own sign-off holds it
+at 1. With the kit's stock clock gate model (``ICGx*``), the open timer
+disables the gate's clock arc while its test enable is held at 1, so a case
+analysis on ``scan_en`` would leave the registers behind the 182 clock gates
+without a clock, 7,262 of the 9,188 register clock pins. Read the file as it
+is, and add no case analysis on ``scan_en`` for shift timing. With
+``scan_en`` free, both inputs of every scan flop are timed at the 10 ns
+shift clock, and ``scan_en`` itself is timed against its 3 ns budget at
+every scan flop, clock gate and tile. Its slack is at least 5,617 ps for
+setup at SS and 17.4 ps for hold at FF. Sign-off never times ``scan_en``, so
+its shift setup figure at SS (6,001 ps) comes from the chain outputs, while
+the worst setup under the hand-off SDC is the one from ``scan_en``.
 
 Hold at the ports is at least +7.8 ps at FF against the top's mean. Against
 the mean over every flop of the macro, which is the reference that flat
@@ -203,11 +217,9 @@ estimate for the same reason.
 Not checked
 ===========
 
-* The hand-off SDCs were read by the open timer only. In shift mode, the
-  kit's stock clock-gate model disables its clock arc while ``scan_en`` is
-  high, so a timer reading it leaves the registers behind the clock gates
-  untimed, and shift hold comes out 1.4 to 2.5 ps better than sign-off's,
-  which times them (run record *Hand-off SDC against sign-off*, section
-  Shift hold).
+* The hand-off SDCs were read by the open timer only.
+* The paths from ``scan_en`` in shift mode are timed under the hand-off SDC
+  alone, because sign-off holds ``scan_en`` constant in both modes. They are
+  held to zero slack, with no sign-off figure to compare.
 * DRC at the top is sampled by sign-off: each run judges 171 of 855 windows.
 * No ATPG, dynamic IR drop or electromigration check was run.

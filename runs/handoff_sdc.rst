@@ -84,7 +84,7 @@ shift hold path (``u_seed_picker.seed_data[2]`` to ``seed_data[3]``) is among
 them. To confirm this, we ran shift at SS once with sign-off's copies linked
 in place of the kit's SEQ files, and hold came out at +26.373 ps, as in
 sign-off, with every register clocked. The scripts keep reading the kit's own
-files.
+files. The section *Shift SDC with scan_en free* below gives the fix.
 
 The same effect would have moved the reference register in shift mode, since
 the gated registers drop out of the mean (349.2 ps at SS over the 1,902
@@ -122,3 +122,123 @@ a default, ``switch`` and ``expr``) is plain, but no other reader was tried.
 Shift hold of the gated registers is checked only by sign-off, with its
 copies of the libraries. The hand-off figures rest, like sign-off's, on the
 tile's views and the SRAM's typical view, so they are estimates.
+
+Shift SDC with scan_en free
+---------------------------
+
+The shift SDC above took ``set_case_analysis 1`` on ``scan_en`` over from the
+project's SDC, and with the kit's clock gate model that cost 7,262 of the
+9,188 register clock pins their clock. The timing script only printed the
+count as a note, and hold at SS and TT came out 2.3 and 2.5 ps better than
+sign-off's.
+
+The generator now leaves that one line out of the shift file and writes a
+note in its place::
+
+   # Case analysis
+   # scan_en is left free here, although the block's sign-off holds it at 1.
+   # With the kit's stock clock gate (ICGx*), OpenSTA passes no clock through
+   # a gate whose test enable is held at 1, which would leave the registers
+   # behind the gates untimed. Left free, scan_en is timed against the input
+   # budget below, and both inputs of every scan flop are timed at the shift
+   # clock.
+
+Everything else in the file is as before, and the functional file is
+unchanged byte for byte. With ``scan_en`` free, the clock gates pass the
+clock and every register is clocked. The paths that sign-off times stay the
+same, because the kit's scan flop carries a setup and hold check without a
+condition on ``D`` and on ``SI``, so both inputs are timed whatever
+``scan_en`` holds. In sign-off's functional mode, with ``scan_en`` at 0, the
+worst hold is on an ``SI`` pin, and at SS the ``D`` input of the ungated
+register ``u_phi_divider.remainder_4[9]`` gives hold +71.50 ps under the old
+and the new file alike. The worst ``D`` setup at the shift clock is
++6528.2 ps at SS (``sc_ready`` into ``u_event_control.credits[5]`` under the
+3 ns input budget), so the chain output ``scan_out[12]`` stays the worst
+setup that sign-off times, with its 3 ns output budget unchanged.
+
+What the new file adds is ``scan_en``'s own paths, which sign-off never
+times because it holds ``scan_en`` constant in both modes. They get the
+shift budget of every input (3 ns, 0 ps hold). At the clock gates these are
+the gates' own setup and hold checks on the test enable. A separate timer
+session on the new file (not kept) gave, by kind of end:
+
+=================== ===== ========= ========= ======== ========
+End of ``scan_en``  Count Setup SS  Setup FF  Hold SS  Hold FF
+=================== ===== ========= ========= ======== ========
+scan flop ``SE``    9,164 +5727.4   +6359.3   +62.0    +17.4
+clock gate ``SE``   182   +5684.1   +6332.0   +225.0   +110.1
+tile ``scan_en``    16    +5617.1   +6273.0   +501.5   +257.6
+=================== ===== ========= ========= ======== ========
+
+The worst setup from ``scan_en`` (+5617.058 ps at SS, into ``u_tile_15``)
+is below the chain output's +6001.258 ps, so the worst setup of the whole
+file is no longer sign-off's figure. The timing script therefore compares
+with sign-off only the paths that do not start at ``scan_en``, judges those
+from ``scan_en`` against zero, and checks that the worst path over every
+start is one of the two. It now fails on any register clock pin without a
+rising clock edge instead of printing a note.
+
+Both scripts ran on the build of the clean sign-off run at commit 9c689e3
+(its hand-off netlist, sign-off's extraction at SS, TT and FF, the tile's
+views and sign-off's ``report.json``), copied to a folder of our own and
+named through the scripts' environment variables, with the same commands
+that ``make views`` and ``make handoff-timing`` use. The generator took
+5.5 minutes for its five sessions and found the same reference registers as
+before. Each timing run took 88 to 92 s, three at a time, against 52 to
+57 s before, since the script now searches three times for each check. ``make views`` and
+``make handoff-timing`` themselves were not run.
+
+===== ====== ========= ======================= ======== ======================= ============ ===========
+Mode  Corner Setup     Setup hand-off          Hold     Hold hand-off           Unclocked    Result
+             sign-off  before / after          sign-off before / after          before/after before/after
+===== ====== ========= ======================= ======== ======================= ============ ===========
+func  SS     +17.043   +17.044 / +17.044       +26.373  +26.373 / +26.373       0 / 0        PASS / PASS
+func  TT     +149.378  +149.378 / +149.378     +15.426  +15.426 / +15.426       0 / 0        PASS / PASS
+func  FF     +206.754  +206.754 / +206.754     +7.789   +7.789 / +7.789         0 / 0        PASS / PASS
+shift SS     +6001.258 +6001.258 / +6001.258   +26.373  +28.640 / +26.373       7,262 / 0    FAIL / PASS
+shift TT     +6319.962 +6319.963 / +6319.963   +15.426  +17.913 / +15.426       7,262 / 0    FAIL / PASS
+shift FF     +6500.615 +6500.615 / +6500.615   +7.789   +9.181 / +7.789         7,262 / 0    PASS / PASS
+===== ====== ========= ======================= ======== ======================= ============ ===========
+
+The before figures are the old files under the old script, which counted
+the unclocked pins but did not judge them. In shift mode the hand-off hold
+now lands on sign-off's own worst paths, ``u_seed_picker.seed_data[2]`` to
+``seed_data[3]`` at SS and TT and ``u_config_regs.g_road[7].entry[2]`` to
+``u_satellite_streamer.seed_payload[165]`` at FF. From the new script at SS::
+
+   PASS clocks: every one of 9188 register clock pins gets a rising clock edge
+   setup +6001.258 ps  u_tile_07/scan_out[0] to scan_out[12]
+   PASS setup shift SS: hand-off +6001.258 ps, sign-off +6001.258 ps, difference -0.000 ps (2 ps allowed)
+   setup +5617.058 ps  scan_en to u_tile_15/scan_en
+   PASS scan_en setup shift SS: +5617.058 ps against the port's budget, which sign-off does not time
+   hold    +26.373 ps  u_seed_picker.seed_data[2]$_SDFF_PP0_/QN to u_seed_picker.seed_data[3]$_SDFF_PP0_/SI
+   PASS hold shift SS: hand-off +26.373 ps, sign-off +26.373 ps, difference -0.000 ps (2 ps allowed)
+   hold    +62.011 ps  scan_en to u_cluster_input.position[0]$_SDFFE_PP0P_/SE
+   PASS scan_en hold shift SS: +62.011 ps against the port's budget, which sign-off does not time
+   HANDOFF TIMING PASS
+
+At TT the ``scan_en`` figures are +6038.245 ps setup and +34.196 ps hold,
+and at FF +6273.035 and +17.392 ps.
+
+Each new check failed as it should on a bad input. The old shift file fails
+at every corner on its clocks, and at SS and TT on hold too::
+
+   FAIL clocks: 7262 of 9188 register clock pins get no rising clock edge, so their paths are not timed
+   FAIL hold shift SS: hand-off +28.640 ps, sign-off +26.373 ps, difference +2.267 ps (2 ps allowed)
+   HANDOFF TIMING FAIL (2 items)
+
+A copy of the new shift file with the output ``-max`` budget raised from
+3000 to 3020 ps failed setup at SS by -20.000 ps. A copy with an added
+``scan_en`` ``-min`` budget 100 ps earlier failed at FF with ``scan_en``
+hold at -82.608 ps. A copy with an input delay set on the tile pin
+``u_tile_07/scan_out[0]`` failed the start check (worst over every start
+-2429.369 ps against +5617.058 ps). The functional copy with the input
+budget at 420 ps still fails as before (-2.956 ps). The generator, given a
+copy of the project's SDC without the shift case analysis, stopped with
+``FAIL shift: the project's SDC no longer holds 'set_case_analysis 1
+[get_ports {scan_en}]', which the hand-off leaves out with a note``.
+
+The ``scan_en`` paths have no sign-off figure, so they are held only to
+zero slack. The SDC was read by the open timer alone, and the figures rest,
+like sign-off's, on the tile's views and the SRAM's typical view, so they
+are estimates.

@@ -31,14 +31,27 @@ foreach corner $corners {
 set reasons {
     {set_case_analysis 0 [get_ports {scan_en}]}
     {scan_en is held low in functional mode, so that only the functional paths are timed.}
-    {set_case_analysis 1 [get_ports {scan_en}]}
-    {scan_en is held high in shift mode, so that only the scan chains are timed, at the shift clock.}
     {set_false_path -setup -to [get_ports {scan_out[*]}]}
     {The chain outputs carry nothing that the function reads, so outside shift mode their setup is left out. Their hold is kept.}
     {set_timing_derate -cell_delay -early 0.9 [get_lib_cells {*/fakeregfile_64x64}]}
     {The strip SRAM has a typical view only, so it gets twice the derate.}
     {set_timing_derate -cell_delay -late 1.1 [get_lib_cells {*/fakeregfile_64x64}]}
     {The strip SRAM has a typical view only, so it gets twice the derate.}
+}
+
+# Lines left out
+# Each line named here for a mode is left out of that mode's hand-off SDC,
+# and its note goes into the file in its place. A line that the project's
+# SDC no longer holds stops the script, since the note would then be wrong.
+set left_out {
+    shift {set_case_analysis 1 [get_ports {scan_en}]} {
+        scan_en is left free here, although the block's sign-off holds it at 1.
+        With the kit's stock clock gate (ICGx*), OpenSTA passes no clock through
+        a gate whose test enable is held at 1, which would leave the registers
+        behind the gates untimed. Left free, scan_en is timed against the input
+        budget below, and both inputs of every scan flop are timed at the shift
+        clock.
+    }
 }
 
 proc fail {message} {
@@ -298,6 +311,7 @@ proc write_handoff {mode arrivals file} {
     }
 
     set sections {clock {} case {} derate {} environment {} budget {} exception {}}
+    set notes {}
     set delays {}
     foreach constraint [held_constraints $::env(HANDOFF_SCRATCH)] {
         set words [lrange $constraint 1 end]
@@ -387,6 +401,23 @@ proc write_handoff {mode arrivals file} {
         }
     }
 
+    # Lines left out
+    foreach {name line note} $::left_out {
+        if {$name ne $mode} continue
+        set found 0
+        dict for {section lines} $sections {
+            set index [lsearch -exact $lines $line]
+            if {$index >= 0} {
+                dict set sections $section [lreplace $lines $index $index]
+                dict lappend notes $section {*}[lmap text [split [string trim $note] \n] { string trim $text }]
+                set found 1
+            }
+        }
+        if {!$found} {
+            fail "$mode: the project's SDC no longer holds '$line', which the hand-off leaves out with a note"
+        }
+    }
+
     # Driving cell, load and port budgets
     # Delays that count from the reference register add its late arrival to
     # the -max budget and its early one to the -min budget, as the timer does
@@ -469,9 +500,16 @@ proc write_handoff {mode arrivals file} {
             puts $out "    }"
             puts $out "}"
         }
-        if {![llength $lines]} continue
+        set section_notes {}
+        if {[dict exists $notes $section]} {
+            set section_notes [dict get $notes $section]
+        }
+        if {![llength $lines] && ![llength $section_notes]} continue
         puts $out ""
         puts $out "# [dict get $headings $section]"
+        foreach text $section_notes {
+            puts $out "# $text"
+        }
         set last ""
         foreach line $lines {
             if {$section in {case exception} || [regexp {\[get_(lib_cells|cells|pins|nets) } $line]} {

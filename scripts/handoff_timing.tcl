@@ -153,7 +153,8 @@ if {[regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
 
 # Registers without a rising clock
 # The kit's clock gate passes no rising edge in this timer once its test
-# enable is held high, so in shift mode the gated registers go untimed.
+# enable is held high, so an SDC that holds scan_en high leaves the gated
+# registers untimed.
 set registers [all_registers -clock_pins]
 set unclocked 0
 sta::worst_slack_cmd max
@@ -170,14 +171,23 @@ foreach pin $registers {
         incr unclocked
     }
 }
-if {$unclocked} {
-    puts "note: $unclocked of [llength $registers] register clock pins get no rising clock edge, so their paths are not timed"
+if {![llength $registers]} {
+    verdict clocks 0 "no register clock pins found"
+} elseif {$unclocked} {
+    verdict clocks 0 "$unclocked of [llength $registers] register clock pins get no rising clock edge, so their paths are not timed"
+} else {
+    verdict clocks 1 "every one of [llength $registers] register clock pins gets a rising clock edge"
 }
 
 # Worst setup and hold
-proc worst {delay} {
+# Sign-off holds scan_en by case analysis in both modes, so no path from
+# scan_en counts in its figures. The hand-off shift SDC leaves scan_en free,
+# so the comparison leaves those paths out, and they are judged on their own
+# against the port's budget. The worst path over every start must be one of
+# the two, or some start is neither a register nor an input.
+proc worst {delay args} {
     set found {}
-    foreach path [find_timing_paths -path_delay $delay -group_path_count 1 -endpoint_path_count 1] {
+    foreach path [find_timing_paths -path_delay $delay -group_path_count 1 -endpoint_path_count 1 {*}$args] {
         set slack [sta::time_sta_ui [$path slack]]
         if {![llength $found] || $slack < [lindex $found 0]} {
             set found [list $slack [get_full_name [get_property $path startpoint]] \
@@ -187,8 +197,23 @@ proc worst {delay} {
     return $found
 }
 
+set scan_enable [get_ports -quiet scan_en]
+if {![llength $scan_enable]} {
+    verdict "scan_en" 0 "no port scan_en in $netlist"
+    finish
+}
+set starts $registers
+foreach port [all_inputs] {
+    if {[get_full_name $port] ne "scan_en"} {
+        lappend starts $port
+    }
+}
+
 foreach {check delay} {setup max hold min} {
-    set found [worst $delay]
+    set overall [worst $delay]
+    set found [worst $delay -from $starts]
+    set enable [worst $delay -from $scan_enable]
+
     if {![llength $found]} {
         verdict "$check $mode $corner" 0 "no timed path"
         continue
@@ -199,5 +224,18 @@ foreach {check delay} {setup max hold min} {
     verdict "$check $mode $corner" [expr {abs($difference) <= $tolerance}] \
         [format "hand-off %+.3f ps, sign-off %+.3f ps, difference %+.3f ps (%.0f ps allowed)" \
             $slack $signoff($check) $difference $tolerance]
+
+    set least [lindex $found 0]
+    if {[llength $enable]} {
+        lassign $enable slack start end
+        puts [format "%-5s %+9.3f ps  %s to %s" $check $slack $start $end]
+        verdict "scan_en $check $mode $corner" [expr {$slack >= 0}] \
+            [format "%+.3f ps against the port's budget, which sign-off does not time" $slack]
+        set least [expr {min($least, $slack)}]
+    } else {
+        puts "$check: no timed path from scan_en, which this SDC holds constant"
+    }
+    verdict "$check start points" [expr {abs([lindex $overall 0] - $least) < 0.001}] \
+        [format "worst over every start %+.3f ps, over registers and inputs %+.3f ps" [lindex $overall 0] $least]
 }
 finish
