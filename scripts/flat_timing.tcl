@@ -15,6 +15,7 @@
 
 set insertion_limit 595.0
 set skew_limit 100.0
+set tile_sdc constraints/road_tile.sdc
 set tiles 16
 set failures 0
 
@@ -77,7 +78,7 @@ if {$flat_spef eq ""} {
     set inputs [list $flat_spef]
 }
 puts "parasitics: [join $inputs {, }]"
-foreach path [list $top_netlist $tile_netlist {*}$inputs constraints/abelia_sc.sdc] {
+foreach path [list $top_netlist $tile_netlist {*}$inputs constraints/abelia_sc.sdc $tile_sdc] {
     if {![file readable $path]} {
         verdict input 0 "cannot read $path"
         finish
@@ -336,7 +337,7 @@ proc pin_of {cell pin_name} {
 # Clock arrival at a register, at one corner
 # Each register counts at the middle of its early and late arrival, so the
 # derates widen neither end.
-proc arrival {clock_pin corner} {
+proc clock_times {clock_pin corner} {
     set vertex [lindex [$clock_pin vertices] 0]
     set times {}
     foreach side {min max} {
@@ -344,7 +345,7 @@ proc arrival {clock_pin corner} {
         while {[$paths has_next]} {
             set path [$paths next]
             if {[regexp {^\S+ (\S+) \S+ clk \^ \(clock prop\)} [$path tag] -> found] && $found eq $corner} {
-                lappend times [$path arrival]
+                lappend times [sta::time_sta_ui [$path arrival]]
             }
         }
         $paths finish
@@ -352,7 +353,36 @@ proc arrival {clock_pin corner} {
     if {[llength $times] != 2} {
         return ""
     }
-    sta::time_sta_ui [expr {([lindex $times 0] + [lindex $times 1]) / 2}]
+    return $times
+}
+
+proc arrival {clock_pin corner} {
+    set times [clock_times $clock_pin $corner]
+    if {$times eq ""} {
+        return ""
+    }
+    expr {([lindex $times 0] + [lindex $times 1]) / 2}
+}
+
+# Earliest data arrival at a driver pin from the rising clock, either edge
+proc earliest_data {pin corner} {
+    set earliest ""
+    foreach vertex [$pin vertices] {
+        foreach edge {rise fall} {
+            set paths [$vertex path_iterator $edge min]
+            while {[$paths has_next]} {
+                set path [$paths next]
+                if {[regexp {^\S+ (\S+) \S+ clk \^ } [$path tag] -> found] && $found eq $corner} {
+                    set time [sta::time_sta_ui [$path arrival]]
+                    if {$earliest eq "" || $time < $earliest} {
+                        set earliest $time
+                    }
+                }
+            }
+            $paths finish
+        }
+    }
+    return $earliest
 }
 
 proc insertion {cells corner} {
@@ -403,6 +433,55 @@ proc described {value text} {
     format "%.1f ps" $value
 }
 
+# Chain input arrival
+# The tile's constraints give its chain inputs a minimum input delay, counted
+# from the tile's mean clock arrival. Here the earliest arrival at each of
+# those pins, less the receiving tile's mean early clock arrival, must reach
+# that budget, whether a neighbouring tile or the top drives the pin. It is
+# taken at the driver's output, so the channel wire counts as zero.
+set channel [open $tile_sdc]
+set text [read $channel]
+close $channel
+if {![regexp -line {^set chain_input_min ([0-9.]+)$} $text -> chain_input_min]} {
+    verdict "chain input budget" 0 "no 'set chain_input_min' in $tile_sdc"
+    finish
+}
+worst_slack $corner min
+foreach name $instances {
+    set early {}
+    foreach cell $flops($name) {
+        set times [clock_times [pin_of $cell CLK] $corner]
+        if {$times ne ""} {
+            lappend early [lindex $times 0]
+        }
+    }
+    set lead($name) ""
+    set lead_pin($name) ""
+    set lead_from($name) ""
+    if {[llength $early] != [llength $flops($name)]} {
+        continue
+    }
+    set mean_early [expr {[tcl::mathop::+ {*}$early] / [llength $early]}]
+    foreach pin [get_pins -quiet [list $name/sat_in_* $name/res_in_* $name/scan_in*]] {
+        set net [flat_net $pin]
+        if {$net eq ""} {
+            continue
+        }
+        foreach driver [sta::net_driver_pins $net] {
+            set time [earliest_data $driver $corner]
+            if {$time eq ""} {
+                continue
+            }
+            set value [expr {$time - $mean_early}]
+            if {$lead($name) eq "" || $value < $lead($name)} {
+                set lead($name) $value
+                set lead_pin($name) [get_full_name $pin]
+                set lead_from($name) [lindex [split [get_full_name $driver] /] 0]
+            }
+        }
+    }
+}
+
 set loop_count [llength $loop(u_tile_00)]
 set flop_count [llength $flops(u_tile_00)]
 set same 1
@@ -418,8 +497,8 @@ if {!$same || $loop_count == 0} {
 }
 
 puts ""
-puts [format "%-10s %9s %17s %11s %11s" instance loop clock "hop setup" "hop hold"]
-puts [format "%-10s %9s %17s %11s %11s" "" "$corner_name ps" "min-max ps" "$corner_name ps" "$corner_name ps"]
+puts [format "%-10s %9s %17s %11s %11s %11s %11s  %s" instance loop clock "hop setup" "hop hold" "input hold" "input lead" "earliest chain input"]
+puts [format "%-10s %9s %17s %11s %11s %11s %11s" "" "$corner_name ps" "min-max ps" "$corner_name ps" "$corner_name ps" "$corner_name ps" "$corner_name ps"]
 for {set index 0} {$index < $tiles} {incr index} {
     set name [lindex $instances $index]
     set slack($name) [worst_slack $corner max -to $loop($name)]
@@ -434,6 +513,10 @@ for {set index 0} {$index < $tiles} {incr index} {
         set hop_hold($name) [worst_slack $corner min -from $flops($name) -to $flops($next)]
     }
 
+    # Hold on every path that enters through a chain input
+    set input_hold($name) [worst_slack $corner min \
+        -through [get_pins -quiet [list $name/sat_in_* $name/res_in_* $name/scan_in*]] -to $flops($name)]
+
     set row [format "%-10s" $name]
     append row [column $slack($name) 9]
     if {$clock($name) eq ""} {
@@ -441,7 +524,11 @@ for {set index 0} {$index < $tiles} {incr index} {
     } else {
         append row [format " %17s" [format "%.1f-%.1f" {*}$clock($name)]]
     }
-    append row [column $hop_setup($name) 11] [column $hop_hold($name) 11]
+    append row [column $hop_setup($name) 11] [column $hop_hold($name) 11] \
+        [column $input_hold($name) 11] [column $lead($name) 11]
+    if {$lead_pin($name) ne ""} {
+        append row "  $lead_pin($name) from $lead_from($name)"
+    }
     puts $row
 }
 puts ""
@@ -449,14 +536,18 @@ puts ""
 # Per-instance report
 # A row passes when its loop closes and its latest insertion is within the cap.
 set stream [open $report w]
-puts $stream "instance,corner,loop_slack_ps,insertion_min_ps,insertion_max_ps,insertion_limit_ps,result"
+puts $stream "instance,corner,loop_slack_ps,insertion_min_ps,insertion_max_ps,insertion_limit_ps,input_hold_ps,input_lead_ps,input_lead_min_ps,result"
+proc figure {value} {
+    expr {$value eq "" ? "" : [format %.1f $value]}
+}
 foreach name $instances {
-    set loop_slack [expr {$slack($name) eq "" ? "" : [format %.1f $slack($name)]}]
     lassign [lmap value $clock($name) {format %.1f $value}] earliest latest
     set ok [expr {$slack($name) ne "" && $slack($name) >= 0 && $clock($name) ne ""
-                  && [lindex $clock($name) 1] <= $insertion_limit}]
-    puts $stream [join [list $name $corner_name $loop_slack $earliest $latest [format %.0f $insertion_limit] \
-        [expr {$ok ? "pass" : "fail"}]] ,]
+                  && [lindex $clock($name) 1] <= $insertion_limit
+                  && $input_hold($name) ne "" && $input_hold($name) >= 0
+                  && $lead($name) ne "" && $lead($name) >= $chain_input_min}]
+    puts $stream [join [list $name $corner_name [figure $slack($name)] $earliest $latest [format %.0f $insertion_limit] \
+        [figure $input_hold($name)] [figure $lead($name)] $chain_input_min [expr {$ok ? "pass" : "fail"}]] ,]
 }
 close $stream
 puts "per-instance report: $report"
@@ -497,6 +588,13 @@ foreach name $instances {
         verdict "$name insertion at $corner_name" [expr {[lindex $range 1] <= $insertion_limit}] \
             [format "%.1f ps at most (%.0f allowed)" [lindex $range 1] $insertion_limit]
     }
+    set value $input_hold($name)
+    verdict "$name chain input hold at $corner_name" [expr {$value ne "" && $value >= 0}] \
+        [described $value "no path through the chain inputs"]
+    set value $lead($name)
+    verdict "$name chain input arrival at $corner_name" [expr {$value ne "" && $value >= $chain_input_min}] \
+        [expr {$value eq "" ? "no timed chain input" : [format "%.1f ps after the mean early clock at %s, from %s (%s allowed)" \
+            $value $lead_pin($name) $lead_from($name) $chain_input_min]}]
     if {[lindex $instances end] ne $name} {
         set value $hop_setup($name)
         verdict "$name hop setup at $corner_name" [expr {$value ne "" && $value >= 0}] \
