@@ -52,18 +52,27 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 set half [expr {$period / 2}]
 
-# Satellite and result chains
-set chain_inputs [get_ports {sat_in_* res_in_*}]
-set chain_outputs [get_ports {sat_out_* res_out_*}]
+# Satellite, result and scan chains
+# A chain input comes from a neighbouring tile's port register, or from the
+# top's for u_tile_00 and for the scan inputs of even tiles, so it cannot
+# arrive at the clock edge. Flat timing at FF of the build of commit 9c689e3,
+# with the channel wire taken as zero, put the earliest input from a
+# neighbouring tile 52.8 ps after the receiving tile's mean early clock
+# arrival (u_tile_10 sat_in_data[268]). That is the port register's clock,
+# behind its lane's clock gate, plus clock to QN, an inverter and the output
+# buffer, less the spread between neighbours' port registers (0.4 ps). The
+# minimum budget keeps 12.8 ps of it as margin. Where the top drives a chain
+# input it must give the same, and flat timing checks every chain input
+# against this figure at both corners.
+set chain_input_min 40
+set chain_inputs [get_ports {sat_in_* res_in_* scan_in*}]
+set chain_outputs [get_ports {sat_out_* res_out_* scan_out*}]
 set_input_delay {*}$outside -max $half $chain_inputs
-set_input_delay {*}$outside -min 0 $chain_inputs
+set_input_delay {*}$outside -min $chain_input_min $chain_inputs
 set_output_delay {*}$outside -max $half $chain_outputs
 set_output_delay {*}$outside -min 0 $chain_outputs
 
-# Reset and scan
-set control_inputs [get_ports {rst_n scan_en scan_in*}]
-set control_outputs [get_ports {scan_out*}]
+# Reset and scan enable
+set control_inputs [get_ports {rst_n scan_en}]
 set_input_delay {*}$outside -max $half $control_inputs
 set_input_delay {*}$outside -min 0 $control_inputs
-set_output_delay {*}$outside -max $half $control_outputs
-set_output_delay {*}$outside -min 0 $control_outputs

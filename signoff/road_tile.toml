@@ -14,11 +14,14 @@ sdc = ["constraints/road_tile.sdc"]
 name = "shift"
 sdc = ["constraints/road_tile.sdc"]
 
-# The chain hop gives each side of a tile port half the period.
+# The chain hop gives each side of a tile port half the period. A chain
+# input arrives no earlier than 40 ps after the mean clock arrival, since a
+# port register launches it (the derivation stands in the constraints), and
+# the reset and scan enable keep a minimum of 0.
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.0, 0.444]
+input_ns = [0.040, 0.444]
 output_ns = [0.0, 0.444]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
@@ -26,8 +29,36 @@ load_ff = 4.0
 [[timing.port]]
 name = "*"
 modes = ["shift"]
-input_ns = [0.0, 3.0]
+input_ns = [0.040, 3.0]
 output_ns = [0.0, 3.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.0, 0.444]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "rst_n"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "scan_en"
+modes = ["func"]
+input_ns = [0.0, 0.444]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "scan_en"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
