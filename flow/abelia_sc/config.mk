@@ -76,6 +76,7 @@ export SCAN_CHAINS = 8
 export SCAN_FIRST_CHAIN = 32
 export SCAN_PORT_BUFFER = BUFx2_ASAP7_75t_R
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/scan_stitch.tcl
+export SCAN_RESTITCH_TCL = $(PROJECT_DIR)/flow/scripts/scan_restitch.tcl
 
 # Clock tree
 # clock_tree.tcl builds the trunk and the tiles' H-tree and leaves the

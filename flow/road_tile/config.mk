@@ -47,6 +47,7 @@ export PLACE_DENSITY_LB_ADDON = 0.08
 export SCAN_CHAINS = 4
 export SCAN_PORT_BUFFER = BUFx2_ASAP7_75t_R
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/scan_stitch.tcl
+export SCAN_RESTITCH_TCL = $(PROJECT_DIR)/flow/scripts/scan_restitch.tcl
 
 # Clock tree
 # The tree's options stand in road_tile.mk. Repair waits until the constraints

@@ -90,7 +90,7 @@ tile_clock_report = for corner in slow fast; do \
 # its results and those after it first.
 tile-cts: $(TILE_CTS)
 
-$(TILE_CTS): $(TILE_PLACED_DEF) flow/road_tile/clock_tree.tcl flow/road_tile/post_cts.tcl flow/road_tile/clock_report.tcl
+$(TILE_CTS): $(TILE_PLACED_DEF) flow/road_tile/clock_tree.tcl flow/road_tile/post_cts.tcl flow/scripts/scan_restitch.tcl flow/road_tile/clock_report.tcl
 	rm -f $(TILE_RESULTS)/4_* $(TILE_RESULTS)/5_* $(TILE_RESULTS)/6_*
 	$(TILE_FLOW) cts
 	$(call tile_clock_report,$(TILE_CTS),4)
