@@ -2,10 +2,10 @@
 Abelia-SC design review
 =======================
 
-The plan was reviewed before design work by reviewers who had only the
-requirements and the plan, each working concrete cases through it: ordinary
-operation, limits and mode changes, and the budgets. A second pass worked the
-configuration hold and the input admission through cycle by cycle. Every finding
+Before design work, the plan was read case by case against the requirements,
+with nothing else at hand. Concrete cases were worked through it for ordinary
+operation, for limits and mode changes, and for the budgets. A second pass
+worked the configuration hold and the input admission through cycle by cycle. Every finding
 below was fixed in the plan, and the last column names the test or run that
 covers it. Bench runs are named by their plusargs (``test=NAME``) and are listed
 in the testbench's README.
@@ -64,8 +64,8 @@ marker
 Hand-off review
 ===============
 
-Before hand-off, the signed-off block, its records and its views were reviewed
-in the same way. The findings and their fixes:
+Before hand-off, the signed-off block, its records and its views were read in
+the same way, case by case. The findings and their fixes:
 
 ================================================ ========= ================================================ ==============================================
 Failing case                                     Severity  Fix                                              Covered by
