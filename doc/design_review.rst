@@ -45,8 +45,9 @@ Drop along the tile's M5 straps between the      minor     Landings every 20 um 
 top's landings is counted at neither level                 sign-off is fed at the landing points            full pass)
 Each SRAM draws seven times a tile's current     minor     Own M5/M6 straps over the SRAM column, landings  Top sign-off ``ir`` with the drop map (first
 density, so a uniform mesh drops about 2.7%                10 um apart or less                              full pass)
-Hop at FF with 50 ps of neighbour skew needs     minor     Port registers of neighbouring tiles within      Flat hold at FF per hop and the hold-buffer
-10,000 or more hold buffers                                20 ps                                            count (first full pass)
+Hop at FF with 50 ps of neighbour skew needs     minor     Port registers of neighbouring tiles within      Flat hold at FF per hop and chain input; the
+10,000 or more hold buffers                                20 ps, and a minimum input budget at the tile's  hold-buffer census (release 1.1: 30 in each
+                                                           chain inputs that follows from them              tile, 480 in all sixteen)
 SRAM inputs need about 55 ps of hold, 600 to     minor     Counted in the top's size; room beside the       Top placement report of hold cells (first full
 1,200 hold cells                                           SRAM pins                                        pass)
 The top's named flops are about 8,000 before     minor     Expect about 19,000; the first synthesis count   First synthesis count in the run table
@@ -85,4 +86,25 @@ so no other timer can read it
 The per-instance report of flat timing is only   minor     Flat timing writes a CSV per corner, and         Manifest of ``make views``
 in a run record, not in the hand-off                       ``make views`` hands both off
 The README's status rests on the separate runs   minor     Status written from the clean run                README, run record *Clean sign-off run*
+================================================ ========= ================================================ ==============================================
+
+Release 1.0 review
+==================
+
+After release 1.0, the block, its records and its hand-off were read again in
+the same way. The findings were fixed in release 1.1:
+
+================================================ ========= ================================================ ==============================================
+Failing case                                     Severity  Fix                                              Covered by
+================================================ ========= ================================================ ==============================================
+Read with the kit's own libraries, the hand-off  serious   The shift SDC leaves ``scan_en`` free, so both   ``make handoff-timing``, which fails on an
+shift SDC leaves 7,262 of 9,188 register clock             inputs of each scan flop are timed at the shift  unclocked register; run record
+pins without a clock, because the stock clock              clock and every clock gate passes the clock      *Hand-off SDC against sign-off*, section
+gate model disables CLK to GCLK while                                                                       Shift SDC with scan_en free
+``scan_en`` is held high
+The design review says that the plan was         minor     It says what was done: the plan read case by     This document
+reviewed by reviewers                                      case against the requirements
+The hop row names the hold-buffer count as its   minor     A minimum input budget of 40 ps at the tile's    Hold-buffer census (``make hold-census``);
+cover, yet release 1.0 carries 9,488 hold                  chain inputs, derived from flat timing at FF,    record *Release 1.1*
+buffers in the tiles                                       and chains restitched by clock leaf
 ================================================ ========= ================================================ ==============================================

@@ -88,9 +88,9 @@ report_worst_slack -max
 report_worst_slack -min
 
 # Scan chains by clock leaf
+# Slew and capacitance are repaired again after global routing. Repaired here
+# as well, the top took some 2,900 more buffers than release 1.0.
 source $::env(SCAN_RESTITCH_TCL)
-estimate_parasitics -placement
-repair_design_helper
 estimate_parasitics -placement
 
 # Delay cells for hold
