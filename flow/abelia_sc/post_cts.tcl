@@ -95,8 +95,10 @@ estimate_parasitics -placement
 
 # Delay cells for hold
 # The platform bars every *xp* cell, the kit's HB delay cells among them.
-# With buffers alone, 40 to 55 ps of hold at an SRAM or chain input takes
-# four or five cells, so hold repair may use the RVT delay cells.
+# With buffers alone, 55 ps of hold at an SRAM input takes four or five
+# cells, so hold repair may use the RVT delay cells. The tile keeps them
+# barred: there, repair made its chain output buffers into delay cells, and
+# their weak drive had the top buffer some 2,000 tile-to-tile nets.
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_R]
 
 # Repair at SS and FF

@@ -9,16 +9,9 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # Scan chains by clock leaf
+# Slew and capacitance are repaired after global routing.
 source $::env(SCAN_RESTITCH_TCL)
 estimate_parasitics -placement
-repair_design_helper
-estimate_parasitics -placement
-
-# Delay cells for hold
-# The platform bars every *xp* cell, the kit's HB delay cells among them.
-# With buffers alone, 40 to 55 ps of hold at an SRAM or chain input takes
-# four or five cells, so hold repair may use the RVT delay cells.
-unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_R]
 
 # Repair at SS and FF
 repair_timing -setup_margin 0 -hold_margin $::env(HOLD_SLACK_MARGIN) -repair_tns 100
