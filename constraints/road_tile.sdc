@@ -61,10 +61,11 @@ set half [expr {$period / 2}]
 # arrival (u_tile_10 sat_in_data[268]). That is the port register's clock,
 # behind its lane's clock gate, plus clock to QN, an inverter and the output
 # buffer, less the spread between neighbours' port registers (0.4 ps). The
-# minimum budget keeps 12.8 ps of it as margin. Where the top drives a chain
-# input it must give the same, and flat timing checks every chain input
-# against this figure at both corners.
-set chain_input_min 40
+# minimum budget keeps 17.8 ps of it as margin, because the inputs that the
+# top drives are held only by its hold repair against the tile's view, which
+# gave them 38.9 ps at the least. Flat timing checks every chain input against
+# this figure at both corners.
+set chain_input_min 35
 set chain_inputs [get_ports {sat_in_* res_in_* scan_in*}]
 set chain_outputs [get_ports {sat_out_* res_out_* scan_out*}]
 set_input_delay {*}$outside -max $half $chain_inputs
