@@ -62,7 +62,9 @@ TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # Synthesis
 top-synth: $(TOP_NETLIST)
 
-$(TOP_NETLIST): $(TOP_RTL) $(TOP_SDC) $(TOOLS_DIR)/synthesis.tcl
+# The tile's slow view times the paths through the tiles, so a new tile
+# means a new netlist.
+$(TOP_NETLIST): $(TOP_RTL) $(TOP_SDC) $(TOOLS_DIR)/synthesis.tcl $(TOP_TILE_VIEWS)/road_tile_slow.lib
 	$(call synthesize,abelia_sc,$(TOP_RTL),$(TOP_SDC),$(TOP_SYNTH),$(TOP_SLOW_LIBS),$(KIT_DONT_USE),$(TOP_THREADS))
 
 # Floorplan and placement
