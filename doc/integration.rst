@@ -46,16 +46,16 @@ both levels' netlists and parasitics:
 ====== ================== ======= ===================================
 Corner Pin to flop (ps)   Skew    Tiles' flops (ps)
 ====== ================== ======= ===================================
-SS     323.5 to 371.2     47.7 ps 325.3 to 344.0
-FF     200.9 to 234.0     33.1 ps 200.9 to 213.6
+SS     311.1 to 361.2     50.2 ps 324.9 to 345.2
+FF     200.7 to 226.9     26.2 ps 200.8 to 214.7
 ====== ================== ======= ===================================
 
 Both stay inside the 595 ps insertion cap and the 100 ps skew budget, so the
 chip's tree can balance the macro to the neighbouring partitions at 595 ps
-with at least 224 ps to spare at SS. The per-instance report gives the range
+with at least 234 ps to spare at SS. The per-instance report gives the range
 for each tile instance. For balancing, the macro behaves as one sink whose
 internal latency is the mean over the top's registers in the next table,
-about 347 ps at SS and 219 ps at FF.
+about 346 ps at SS and 218 ps at FF.
 
 Port budgets
 ============
@@ -68,9 +68,9 @@ The constraints take one register nearest that mean as the reference:
 Corner Mean arrival at the top's    Reference register, early and
        registers (ps)               late arrival (ps)
 ====== ============================ ===================================
-SS     347.0                        318.3 and 375.8
-TT     265.6                        245.5 and 285.7
-FF     219.2                        203.5 and 234.8
+SS     346.3                        317.7 and 375.0
+TT     264.1                        243.3 and 284.9
+FF     217.7                        201.1 and 234.3
 ====== ============================ ===================================
 
 At each interface the chip must meet these, with the clock edge taken as the
@@ -93,8 +93,8 @@ writes these budgets out in plain SDC, with the reference arrival as a figure
 for each corner. Set ``abelia_sc_corner`` to SS, TT or FF before reading it (SS
 is the default). Read with the hand-off netlist, SPEF and Liberty, it gives
 sign-off's setup and hold slacks in both modes to 0.001 ps at every corner
-(run record *Hand-off SDC against sign-off*, sections Results and Shift SDC
-with scan_en free).
+(run record *Hand-off SDC against sign-off*, sections Shift SDC with scan_en
+free and Release 1.1).
 
 The shift SDC leaves ``scan_en`` free, where the block's own sign-off holds it
 at 1. With the kit's stock clock gate model (``ICGx*``), the open timer
@@ -104,14 +104,14 @@ without a clock, 7,262 of the 9,188 register clock pins. Read the file as it
 is, and add no case analysis on ``scan_en`` for shift timing. With
 ``scan_en`` free, both inputs of every scan flop are timed at the 10 ns
 shift clock, and ``scan_en`` itself is timed against its 3 ns budget at
-every scan flop, clock gate and tile. Its slack is at least 5,617 ps for
-setup at SS and 17.4 ps for hold at FF. Sign-off never times ``scan_en``, so
-its shift setup figure at SS (6,001 ps) comes from the chain outputs, while
+every scan flop, clock gate and tile. Its slack is at least 5,313 ps for
+setup at SS and 18.7 ps for hold at FF. Sign-off never times ``scan_en``, so
+its shift setup figure at SS (6,152 ps) comes from the chain outputs, while
 the worst setup under the hand-off SDC is the one from ``scan_en``.
 
-Hold at the ports is at least +7.8 ps at FF against the top's mean. Against
+Hold at the ports is at least +10.1 ps at FF against the top's mean. Against
 the mean over every flop of the macro, which is the reference that flat
-timing uses, the cluster inputs keep +5.7 ps (``cl_data[31]``).
+timing uses, the cluster inputs keep +9.0 ps (``cl_data[165]``).
 
 Reset
 =====
@@ -169,16 +169,16 @@ alone).
 ============ ============ ============ ============ ==========================
 Rail         Top          Tile         Sum          Limit
 ============ ============ ============ ============ ==========================
-VDD          1.30%        0.32%        1.62%        2.5% of 0.7 V
+VDD          1.30%        0.31%        1.61%        2.5% of 0.7 V
 VSS          1.46%        0.29%        1.75%        2.5% of 0.7 V
 ============ ============ ============ ============ ==========================
 
 The limit is shared as 1.7% for the top, from the bumps to the tile pins, and
 0.8% inside a tile. Sign-off counted each SRAM at its Liberty power plus
 3 mW, about 9.2 mW in all, against the requirement's 3 mW, so the SRAM share
-of the drop is pessimistic. The macro draws 124.1 mW at TT under the
+of the drop is pessimistic. The macro draws 122.5 mW at TT under the
 testbench's sustained workload run (``test=workload``), of which the sixteen
-tiles and eight SRAMs draw 115.0 mW.
+tiles and eight SRAMs draw 113.9 mW.
 
 Views and what they rest on
 ===========================
@@ -211,7 +211,7 @@ driver into every arc.
 Timing at the top rests on the tile's Liberty views and on the SRAM's
 typical-only view (with twice the derate), so the top's slacks are estimates.
 Flat timing removes the first of these and gives the per-instance figures
-(accumulate loop +43.0 ps at SS in every tile). The SRAM's power is an
+(accumulate loop +37.8 ps at SS in every tile). The SRAM's power is an
 estimate for the same reason.
 
 Not checked

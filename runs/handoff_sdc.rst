@@ -242,3 +242,36 @@ The ``scan_en`` paths have no sign-off figure, so they are held only to
 zero slack. The SDC was read by the open timer alone, and the figures rest,
 like sign-off's, on the tile's views and the SRAM's typical view, so they
 are estimates.
+
+Release 1.1
+-----------
+
+``make views`` and ``make handoff-timing`` ran on the build of the clean
+sign-off run at commit be5cb49 (run record *Release 1.1*), from 16:53 to
+17:08 UTC, beside sign-off's release run of the top. The generator found the
+reference registers at each corner::
+
+   SS: u_output_buffer.entry[8].data[44]$_DFF_P_/CLK early 317.680 late 374.991 ps (mean 346.337 ps)
+   TT: u_output_buffer.entry[22].data[16]$_DFF_P_/CLK early 243.324 late 284.921 ps (mean 264.122 ps)
+   FF: u_output_buffer.entry[20].data[26]$_DFF_P_/CLK early 201.067 late 234.297 ps (mean 217.682 ps)
+
+Every run clocked all 9,188 register clock pins, and all six passed:
+
+===== ====== ========= ========= ======== ======== ============ ============ ======
+Mode  Corner Setup     Setup     Hold     Hold     ``scan_en``  ``scan_en``  Result
+             sign-off  hand-off  sign-off hand-off setup        hold
+===== ====== ========= ========= ======== ======== ============ ============ ======
+func  SS     +36.114   +36.114   +26.674  +26.674  held at 0    held at 0    PASS
+func  TT     +162.964  +162.964  +16.309  +16.309  held at 0    held at 0    PASS
+func  FF     +222.745  +222.745  +10.065  +10.065  held at 0    held at 0    PASS
+shift SS     +6152.061 +6152.061 +26.674  +26.674  +5313.145    +59.248      PASS
+shift TT     +6430.252 +6430.253 +16.309  +16.309  +5835.144    +35.526      PASS
+shift FF     +6585.993 +6585.993 +10.065  +10.065  +6127.456    +18.696      PASS
+===== ====== ========= ========= ======== ======== ============ ============ ======
+
+The worst hold in both modes is a scan hop inside the seed picker
+(``u_seed_picker.seed_data[3]`` to ``seed_data[6]``) at every corner. The
+worst setup from ``scan_en`` runs into ``u_tile_15/scan_en``, and the worst
+hold from it into a scan flop's ``SE`` pin of the cluster input. With the
+shift row closed, the hand-off check passes in both modes and ``signoff/pending``
+holds no row.
