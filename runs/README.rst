@@ -41,6 +41,19 @@ hand-off SDC, functional    9c689e3   timing matches   +17.0 ps         +7.8 ps 
 hand-off SDC, shift         9c689e3   hold 2.3 ps off  +6,001 ps        +7.8 ps                      SS and TT fail 2 ps
 release run, top, 1st start b61bc67   exit 1, no log                                                         rerun on its own
 release run, both levels    b61bc67   SIGNOFF PASS x2  +17.0 ps  0      +7.8 ps   0         0        ``--release``, 67 minutes
+census, release 1.0         e7ce2de   census                                                         592 tile, 4,282 top hold
+flat FF, chain inputs       5e6b954   FLAT TIMING PASS                                               least 52.8 ps from a tile
+restitch orders, 1.0 tree   b310b51   placement                                                      four orders compared
+hand-off SDC, scan_en free  be349c7   timing matches   +6,001 ps        +7.8 ps                      9,188 of 9,188 clocked
+tile, budget 40, restitch   43d9e22   record fails     +28.0 ps  0      +11.1 ps  0         0        37 hold buffers
+delay cells at both levels  b310b51   top slack        +40.2 ps         +9.2 ps                      top 5,784 um2 cells
+clean make signoff, 1st     8506f23   stopped                                                        top cells above 1.0
+top, no repair after stitch a2c376f   GDS              +35.6 ps         +8.1 ps                      top 5,782 um2 cells
+tile without delay cells    4094faf   FLAT TIMING FAIL                                               u_tile_00 input 38.9 ps
+tile budget 35              be5cb49   flat, top slack  +25.1 ps  0      +5.6 ps                      top 5,536 um2 cells
+clean make signoff          be5cb49   SIGNOFF PASS x2  +36.1 ps  0      +10.1 ps  0         0        104 minutes, all checks
+hand-off SDC, release 1.1   be5cb49   timing matches   +36.1 ps         +10.1 ps                     both modes, 0.001 ps
+release run, both levels    065c232   SIGNOFF PASS x2  +36.1 ps  0      +10.1 ps  0         0        ``--release``, 57 minutes
 =========================== ========= ================ ========= ====== ========= ========= ======== =======================
 
 Commits of the top's back-end runs are the one that holds the scripts in
@@ -69,3 +82,5 @@ Records
 * ``handoff_sdc.rst``: the hand-off SDC against sign-off
 * ``flat_timing.rst``: the whole block, flat, one corner a session
 * ``top_eco.rst``: hold at the inputs repaired on the routed top
+* ``release_1_1.rst``: the hold-buffer recovery of release 1.1 and the clean
+  ``make signoff`` run that it rests on
