@@ -2,6 +2,73 @@
 Abelia-SC releases
 ==================
 
+Release 1.1
+===========
+
+Release 1.1 recovers the area and power that release 1.0 spent on hold
+repair, and closes the hand-off's open row. The RTL and the specification's
+limits are those of release 1.0. Its figures come from one clean ``make
+signoff`` at commit be5cb49, recorded in the run record *Release 1.1*, and
+the release commit's RTL, constraints, flow scripts and sign-off
+configuration equal those of that run, apart from a Makefile dependency that
+a build from empty does not use (commit 9ad91b4). Sign-off's release run
+passed at both levels on that run's build: 28 checks at the tile and 30 at the top, at commit 065c232 (run record
+*Release 1.1*, section Release run).
+
+Changes
+-------
+
+* The tile's chain inputs (``sat_in_*``, ``res_in_*``, ``scan_in``) have a
+  minimum input budget of 35 ps after the mean clock arrival, derived from
+  flat timing at FF. Flat timing checks every chain input of every instance
+  against it, and reports the worst hold through them per instance.
+* The scan chains of both levels are restitched after the clock tree so that
+  each clock leaf's flops run in one stretch. Chains keep their flops,
+  lengths and ports.
+* Hold repair at the top may use the kit's RVT delay cells.
+* ``make hold-census`` counts the hold buffers of both levels by class.
+* The hand-off shift SDC leaves ``scan_en`` free, so that a timer reading
+  the kit's own libraries clocks every register, and ``make handoff-timing``
+  fails on any register without a clock.
+
+Targets and results
+-------------------
+
+================================= =========================== ======================== ========================
+Target                            Required                    Release 1.0              Release 1.1
+================================= =========================== ======================== ========================
+Sign-off                          SIGNOFF PASS at both levels PASS, 27 and 29 checks   PASS, 27 and 29 checks
+Setup at SS, tile / top / flat    888.8 ps                    +20.5 / +17.0 / +20.5 ps +25.5 / +36.1 / +25.5 ps
+Hold at FF, tile / top / flat     met                         +6.5 / +7.8 / +5.7 ps    +10.9 / +10.1 / +9.0 ps
+Hold buffers, tile / top / block  150 / 2,500 / 5,000 at most 592 / 4,282 / 13,754     30 / 2,239 / 2,719
+Cell area, tile / top             below release 1.0           1,768.6 / 5,649.8 um2    1,708.7 / 5,434.7 um2
+Power at TT, tile / top           below release 1.0           2.587 / 124.1 mW         2.519 / 122.5 mW
+Scan shift, top                   100 MHz                     +6.00 ns                 +6.15 ns
+Clock insertion, SS / FF          595 ps at most              371.2 / 234.0 ps         361.2 / 226.9 ps
+Clock skew, SS / FF               100 ps at most              47.7 / 33.1 ps           50.2 / 26.2 ps
+Accumulate loop at SS, every tile one cycle                   +43.0 ps                 +37.8 ps
+Throughput / latency              48 / 180 cycles             48 / 167 cycles          48 / 167 cycles
+SLVT share, tile / top            32% at most                 8.1% / 6.2%              7.5% / 3.8%
+Static IR drop, VDD / VSS         2.5% per rail               1.62% / 1.75%            1.61% / 1.75%
+Outline, tile / top               2,950 / 83,000 um2          2,944 / 82,534 um2       2,944 / 82,534 um2
+================================= =========================== ======================== ========================
+
+Known limits
+------------
+
+* Timing at the top rests on the tile's Liberty views and the SRAM's
+  typical-only view, so the top's slacks are estimates; flat timing confirms
+  the tile paths.
+* The inputs that the top drives into the tiles meet the tile's 35 ps budget
+  only through the top's hold repair against the tile's view; no step aims
+  at the budget, and flat timing fails a build in which they fall short.
+* Sign-off counts each SRAM at 9.2 mW against the requirement's 3 mW, which
+  is pessimistic for IR drop.
+* DRC at the top is sampled, 171 of 855 windows a run.
+
+Release 1.0 can be rebuilt from its commit: ``git checkout 9c689e3`` and
+``make signoff`` from an empty ``build/`` (about 90 minutes).
+
 Release 1.0
 ===========
 
