@@ -185,3 +185,35 @@ Each corner took about 10.5 minutes in the clean sign-off run, the join
 about 1.5 minutes of that. The per-instance figures of each corner are also
 written to ``instances_SS.csv`` and ``instances_FF.csv`` in the work folder,
 every row ``pass``; ``make views`` hands both off.
+
+Release 1.1
+-----------
+
+The tile's chain inputs now have a minimum input budget of 35 ps (run record
+*Release 1.1*), so the script also reports, for each instance, the worst hold
+through its chain inputs and their earliest arrival after the instance's mean
+early clock, which must reach that budget. On the clean run at commit
+be5cb49, at FF (ps)::
+
+   Instance   loop FF  clock FF      hop setup  hop hold  input hold  input lead  earliest chain input
+   u_tile_00    400.0  202.6-214.2      684.5      40.5        32.5        44.9  u_tile_00/sat_in_valid[5] from _28582_
+   u_tile_01    400.0  202.7-214.3      701.0      37.7        40.5        52.7  u_tile_01/sat_in_data[270] from u_tile_00
+   u_tile_02    400.0  203.0-214.6      690.2      40.7        37.7        52.4  u_tile_02/sat_in_data[270] from u_tile_01
+   u_tile_03    400.0  202.9-214.5      696.0      36.1        40.7        52.8  u_tile_03/sat_in_data[270] from u_tile_02
+   u_tile_04    400.0  201.3-212.9      680.5      40.7        36.1        54.3  u_tile_04/sat_in_data[270] from u_tile_03
+   u_tile_05    400.0  201.2-212.8      701.0      38.5        40.7        52.8  u_tile_05/sat_in_data[270] from u_tile_04
+   u_tile_06    400.0  200.9-212.5      689.8      40.7        38.5        53.1  u_tile_06/sat_in_data[270] from u_tile_05
+   u_tile_07    400.0  200.8-212.4      549.4      52.7        40.7        52.8  u_tile_07/sat_in_data[270] from u_tile_06
+   u_tile_08    400.0  200.9-212.5      688.6      40.7        52.7        55.5  u_tile_08/sat_in_data[279] from u_tile_07
+   u_tile_09    400.0  200.9-212.5      701.5      37.8        40.7        52.8  u_tile_09/sat_in_data[270] from u_tile_08
+   u_tile_10    400.0  201.3-212.9      673.9      40.7        37.8        52.5  u_tile_10/sat_in_data[270] from u_tile_09
+   u_tile_11    400.0  201.3-212.9      699.2      32.8        40.7        52.8  u_tile_11/sat_in_data[270] from u_tile_10
+   u_tile_12    400.0  203.0-214.6      681.3      40.6        32.8        51.2  u_tile_12/sat_in_data[270] from u_tile_11
+   u_tile_13    400.0  203.1-214.7      700.7      38.5        40.6        52.7  u_tile_13/sat_in_data[270] from u_tile_12
+   u_tile_14    400.0  202.7-214.3      682.2      40.9        38.5        51.5  u_tile_14/scan_in[1] from max_length7110
+   u_tile_15    400.0  202.6-214.2          -         -        40.9        52.9  u_tile_15/sat_in_data[270] from u_tile_14
+
+``u_tile_15`` has no next tile. The earliest inputs of ``u_tile_00`` and of
+the even tiles' ``scan_in`` come from the top. At SS every item passes too,
+with the loop at +37.8 ps in every instance and every chain input at least
+84.1 ps after the mean.
