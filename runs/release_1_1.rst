@@ -171,6 +171,22 @@ The run took longer than release 1.0's 88.5 minutes because sign-off's
 release run of both levels, started once the top's sign-off had recorded
 its figures, ran beside its project checks.
 
+Lines of sign-off's reports from that run (``build/signoff/*/report.json``)::
+
+   road_tile slack setup/func/SS  0.025521 ns (at least 0), g_lane[2].u_lane.test_offset[2]$_SDFF_PP0_/QN to g_lane[2].u_lane.product[21]$_SDFF_PP0_/D
+   road_tile slack hold/func/FF   0.010879 ns (at least 0), u_result.copy_et[2]$_SDFF_PP0_/QN to g_lane[1].u_lane.sat_out_data[18]$_SDFF_PP0_/SI
+   road_tile power total          2.519 mW on the run test=workload,seed=1, mode func, corner TT
+   road_tile ir drop/VDD          0.30629 % (at most 0.8), 2.14 mV at clkbuf_leaf_2_clk (17.226, 70.47)
+   abelia_sc slack setup/func/SS  0.036114 ns (at least 0), u_phi_divider.remainder_8[2]$_DFF_P_/QN to u_phi_divider.remainder_9[16]$_DFF_P_/D
+   abelia_sc slack hold/func/FF   0.010065 ns (at least 0), u_seed_picker.seed_data[3]$_SDFF_PP0_/QN to u_seed_picker.seed_data[6]$_SDFF_PP0_/SI
+   abelia_sc power total          122.5 mW on the run test=workload,seed=1, mode func, corner TT
+   abelia_sc ir drop/VSS          1.46 % (at most 1.7), 10.2 mV at u_strip_ram_0.u_regfile (6.34, 16.08)
+   abelia_sc drc                  3 of 3 items passed, 2940 s
+           note: 134065 markers lie in 13 rules that stock blocks break too, and are not judged
+
+The top's worst hold is now a scan hop between two leaves of the seed
+picker, still 10.1 ps above zero at FF.
+
 The restitch after the clock tree reported, on the same databases before and
 after it (capture less launch clock arrival at FF)::
 
@@ -256,6 +272,13 @@ Not checked or not met
 ----------------------
 
 * Every target of the release was met, and no row is pending.
+* A first clean ``make signoff`` at commit 8506f23 was stopped during its
+  top's sign-off. A sign-off of the same design in the working build, without
+  DRC, had given 5,784 um2 of top cells, above release 1.0's 5,649.8, from
+  the tile's delay cells and the repair after the restitch (section Delay
+  cells and two traps). Its tile had passed sign-off (setup +20.5 ps,
+  2.501 mW, 1,701.1 um2). Two more stops followed before the clean run at
+  be5cb49, which started again from an empty build.
 * The validation runs from commit b310b51 to be5cb49 used a top netlist
   that had been synthesized against an earlier tile view, because the top's
   synthesis did not depend on the tile's views (fixed in commit 9ad91b4). Their

@@ -16,7 +16,8 @@ be5cb49, from an empty build folder, with both levels built from RTL to GDS,
 the top's ECO stage, sign-off of both levels with every check, and the
 project's own checks ([runs/release_1_1.rst](runs/release_1_1.rst)).
 Figures that rest on the tile's views or on the SRAM's typical-only view are
-estimates.
+estimates. Release 1.0's figures, in parentheses or named as such, come from
+its clean run at commit 9c689e3 ([runs/clean_signoff.rst](runs/clean_signoff.rst)).
 
 | Target | Required | Measured | Check |
 |---|---|---|---|
