@@ -49,6 +49,7 @@ tile, budget 40, restitch   43d9e22   record fails     +28.0 ps  0      +11.1 ps
 delay cells at both levels  b310b51   top slack        +40.2 ps         +9.2 ps                      top 5,784 um2 cells
 clean make signoff, 1st     8506f23   stopped                                                        top cells above 1.0
 top, no repair after stitch a2c376f   GDS              +35.6 ps         +8.1 ps                      top 5,782 um2 cells
+clean make signoff, 2nd     a2c376f   stopped                                                        top cells above 1.0
 tile without delay cells    4094faf   FLAT TIMING FAIL                                               u_tile_00 input 38.9 ps
 tile budget 35              be5cb49   flat, top slack  +25.1 ps  0      +5.6 ps                      top 5,536 um2 cells
 clean make signoff          be5cb49   SIGNOFF PASS x2  +36.1 ps  0      +10.1 ps  0         0        104 minutes, all checks

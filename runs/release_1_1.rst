@@ -277,8 +277,9 @@ Not checked or not met
   DRC, had given 5,784 um2 of top cells, above release 1.0's 5,649.8, from
   the tile's delay cells and the repair after the restitch (section Delay
   cells and two traps). Its tile had passed sign-off (setup +20.5 ps,
-  2.501 mW, 1,701.1 um2). Two more stops followed before the clean run at
-  be5cb49, which started again from an empty build.
+  2.501 mW, 1,701.1 um2). A second one, at commit a2c376f, was stopped
+  during its flow when the same check still gave 5,782 um2. The clean run at
+  be5cb49 started again from an empty build.
 * The validation runs from commit b310b51 to be5cb49 used a top netlist
   that had been synthesized against an earlier tile view, because the top's
   synthesis did not depend on the tile's views (fixed in commit 9ad91b4). Their
