@@ -21,7 +21,7 @@
     "rtl/top/abelia_sc.v"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 0.8888, "target_ns": 0.8888}],
+  "clocks": [{"port": "clk", "period_ns": 0.8, "target_ns": 0.8}],
   "reset": {"port": "rst_n", "active": "low", "sync": true},
   "bench": {
     "top": "abelia_sc_tb",

@@ -15,7 +15,7 @@ if {[info exists SIGNOFF_MODE]} {
 if {$mode eq "shift"} {
     set period 10000.0
 } else {
-    set period 888.8
+    set period 800.0
 }
 create_clock -name clk -period $period [get_ports clk]
 set_clock_uncertainty -setup 27 [get_clocks clk]

@@ -21,8 +21,8 @@ sdc = ["constraints/road_tile.sdc"]
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.035, 0.444]
-output_ns = [0.0, 0.444]
+input_ns = [0.035, 0.400]
+output_ns = [0.0, 0.400]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
@@ -37,7 +37,7 @@ load_ff = 4.0
 [[timing.port]]
 name = "rst_n"
 modes = ["func"]
-input_ns = [0.0, 0.444]
+input_ns = [0.0, 0.400]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
@@ -51,7 +51,7 @@ load_ff = 4.0
 [[timing.port]]
 name = "scan_en"
 modes = ["func"]
-input_ns = [0.0, 0.444]
+input_ns = [0.0, 0.400]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
