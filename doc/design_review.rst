@@ -104,7 +104,7 @@ gate model disables CLK to GCLK while                                           
 ``scan_en`` is held high
 The design review says that the plan was         minor     It says what was done: the plan read case by     This document
 reviewed by reviewers                                      case against the requirements
-The hop row names the hold-buffer count as its   minor     A minimum input budget of 40 ps at the tile's    Hold-buffer census (``make hold-census``);
+The hop row names the hold-buffer count as its   minor     A minimum input budget of 35 ps at the tile's    Hold-buffer census (``make hold-census``);
 cover, yet release 1.0 carries 9,488 hold                  chain inputs, derived from flat timing at FF,    record *Release 1.1*
 buffers in the tiles                                       and chains restitched by clock leaf
 ================================================ ========= ================================================ ==============================================
