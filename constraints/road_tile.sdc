@@ -67,11 +67,20 @@ set half [expr {$period / 2}]
 # this figure at both corners.
 set chain_input_min 35
 set chain_inputs [get_ports {sat_in_* res_in_* scan_in*}]
-set chain_outputs [get_ports {sat_out_* res_out_* scan_out*}]
 set_input_delay {*}$outside -max $half $chain_inputs
 set_input_delay {*}$outside -min $chain_input_min $chain_inputs
+
+# A chain output is the next tile's chain input, so it must not change
+# earlier than that input's budget after the mean clock arrival. The output
+# keeps 5 ps more for the difference between the two tiles' mean arrivals
+# (the top's clock report gave at most 1.5 ps between neighbouring port
+# registers on the build of commit be5cb49), and takes no credit for the
+# channel wire. The negative minimum output delay makes this the output's
+# hold check.
+set chain_output_min 40
+set chain_outputs [get_ports {sat_out_* res_out_* scan_out*}]
 set_output_delay {*}$outside -max $half $chain_outputs
-set_output_delay {*}$outside -min 0 $chain_outputs
+set_output_delay {*}$outside -min [expr {-$chain_output_min}] $chain_outputs
 
 # Reset and scan enable
 set control_inputs [get_ports {rst_n scan_en}]
