@@ -55,6 +55,9 @@ tile budget 35              be5cb49   flat, top slack  +25.1 ps  0      +5.6 ps 
 clean make signoff          be5cb49   SIGNOFF PASS x2  +36.1 ps  0      +10.1 ps  0         0        104 minutes, all checks
 hand-off SDC, release 1.1   be5cb49   timing matches   +36.1 ps         +10.1 ps                     both modes, 0.001 ps
 release run, both levels    065c232   SIGNOFF PASS x2  +36.1 ps  0      +10.1 ps  0         0        ``--release``, 57 minutes
+800 ps, tile STA            be5cb49   setup fails      -63.3 ps  -6,254 +10.9 ps                     181 ends, SDC of 8c9fd85
+800 ps, top STA             be5cb49   setup fails      -52.7 ps  -8,959 +10.1 ps                     379 ends, SDC of 8c9fd85
+800 ps, flat                be5cb49   FLAT TIMING FAIL -63.3 ps         +9.0 ps                      3,261 ends, TNS -108.5 ns
 =========================== ========= ================ ========= ====== ========= ========= ======== =======================
 
 Commits of the top's back-end runs are the one that holds the scripts in
@@ -85,3 +88,5 @@ Records
 * ``top_eco.rst``: hold at the inputs repaired on the routed top
 * ``release_1_1.rst``: the hold-buffer recovery of release 1.1 and the clean
   ``make signoff`` run that it rests on
+* ``speed_grade_measure.rst``: release 1.1's layouts timed at 800 ps, with
+  the failing endpoints by class
