@@ -105,6 +105,8 @@ hold-census:
 # The top's come from its ECO stage, the layout that sign-off judges, and its
 # timing models and SPEF from sign-off's extraction. Sign-off extracts every
 # corner with one rule set, so one SPEF of each level is handed off.
+# The scan descriptions are checked against the scan shift runs of make
+# checks, which must therefore have run on the same build.
 HANDOFF = build/handoff
 TOP_SIGNOFF_DIR = build/signoff/abelia_sc
 TILE_SIGNOFF_DIR = build/signoff/road_tile
@@ -134,6 +136,16 @@ views:
 	cp $(TILE_SIGNOFF_DIR)/parasitics/SS.spef $(HANDOFF)/road_tile.spef
 	cp $(CHECKS_DIR)/flat_timing/instances_SS.csv $(HANDOFF)/flat_instances_SS.csv
 	cp $(CHECKS_DIR)/flat_timing/instances_FF.csv $(HANDOFF)/flat_instances_FF.csv
+	SCAN_DB=$(TILE_FINAL) SCAN_OUT=$(HANDOFF) \
+		$(call run_layout,scripts/scan_chains.tcl,$(HANDOFF)/logs/scan_road_tile.log)
+	SCAN_DB=$(TOP_SIGNED_ODB) SCAN_BLOCKS=$(HANDOFF)/road_tile_scan.txt SCAN_OUT=$(HANDOFF) \
+		$(call run_layout,scripts/scan_chains.tcl,$(HANDOFF)/logs/scan_abelia_sc.log)
+	set -o pipefail; python3 scripts/scan_chains_check.py --netlist $(HANDOFF)/road_tile.v \
+		--shift-log $(CHECKS_DIR)/scan_shift_road_tile.log $(HANDOFF)/road_tile_scan.def $(HANDOFF)/road_tile_scan.txt \
+		| tee $(HANDOFF)/logs/scan_check_road_tile.log | tail -1
+	set -o pipefail; python3 scripts/scan_chains_check.py --netlist $(HANDOFF)/abelia_sc.v --block road_tile=$(HANDOFF)/road_tile.v \
+		--shift-log $(CHECKS_DIR)/scan_shift_abelia_sc.log $(HANDOFF)/abelia_sc_scan.def $(HANDOFF)/abelia_sc_scan.txt \
+		| tee $(HANDOFF)/logs/scan_check_abelia_sc.log | tail -1
 	python3 scripts/handoff_manifest.py $(HANDOFF)
 
 # The hand-off SDC of each mode against sign-off's slacks, at each corner

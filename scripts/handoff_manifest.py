@@ -4,7 +4,8 @@
 Usage: python3 scripts/handoff_manifest.py [HANDOFF_DIR]
 
 Fails when a view is missing or empty, when a sign-off report is missing or
-not a pass, or when a layout or view differs from the one that sign-off read.
+not a pass, when a layout or view differs from the one that sign-off read, or
+when a check that make views ran on the views did not pass.
 """
 
 import hashlib
@@ -46,6 +47,19 @@ VIEWS = [
     ("flat_instances_SS.csv", "per-instance report at SS: loop slack and insertion of each tile instance",
      "scripts/flat_timing.tcl", None),
     ("flat_instances_FF.csv", "per-instance report at FF", "scripts/flat_timing.tcl", None),
+    ("road_tile_scan.def", "tile scan chains as DEF SCANCHAINS", "scripts/scan_chains.tcl", None),
+    ("road_tile_scan.txt", "tile scan chains: every flop in shift order with its pins and polarity",
+     "scripts/scan_chains.tcl", None),
+    ("abelia_sc_scan.def", "top scan chains as DEF SCANCHAINS, each tile chain one element",
+     "scripts/scan_chains.tcl", None),
+    ("abelia_sc_scan.txt", "top scan chains: top flops and tile chains in shift order",
+     "scripts/scan_chains.tcl", None),
+]
+
+# Logs of checks run by make views, and the verdict each must end with
+CHECK_LOGS = [
+    ("logs/scan_check_road_tile.log", "SCAN DESCRIPTION PASS"),
+    ("logs/scan_check_abelia_sc.log", "SCAN DESCRIPTION PASS"),
 ]
 
 
@@ -105,6 +119,16 @@ def main():
             elif expected != digest:
                 problems.append(f"{name} differs from the {original} that sign-off of {level} read")
         lines.append(f"{name:24s} {os.path.getsize(path):11d}  {digest[:16]}  {source:26s} {description}")
+
+    for name, verdict in CHECK_LOGS:
+        path = os.path.join(HANDOFF, name)
+        if not os.path.isfile(path):
+            problems.append(f"{path} is missing")
+            continue
+        with open(path) as stream:
+            last = (stream.read().strip().splitlines() or [""])[-1]
+        if not last.startswith(verdict):
+            problems.append(f"{path} ends with '{last}', not {verdict}")
 
     with open(os.path.join(HANDOFF, "MANIFEST.txt"), "w") as stream:
         stream.write("\n".join(lines) + "\n")
