@@ -148,7 +148,9 @@ foreach entry $inputs {
 }
 
 # DEF
-# Names keep the database's escapes, as in the level's own DEF.
+# Names keep the database's escapes, as in the level's own DEF. Each chain is
+# a partition of its own, so that no reordering tool moves a flop from one
+# chain to another. OpenROAD's DEF reader also fails on a chain without one.
 file mkdir $::env(SCAN_OUT)
 set def [open [file join $::env(SCAN_OUT) ${design}_scan.def] w]
 puts $def "# Scan chains of $design, written by scripts/scan_chains.tcl from [file tail $::env(SCAN_DB)]"
@@ -161,6 +163,7 @@ puts $def "SCANCHAINS [llength $chains] ;"
 foreach chain $chains {
     lassign $chain index in out bits parity elements
     puts $def "  - chain_$index"
+    puts $def "    + PARTITION chain_$index"
     puts $def "    + START PIN $in"
     puts $def "    + ORDERED"
     foreach element $elements {
