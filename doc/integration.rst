@@ -155,6 +155,45 @@ inverted once for each flop that it passes. ``scripts/scan_shift.tcl``
 simulates every chain on the final netlists and prints the expected pattern.
 No ATPG patterns are delivered.
 
+The chains come with the views, written by ``make views`` from the
+signed-off databases, in two forms for each level:
+
+========================== ==================================================
+File                       Content
+========================== ==================================================
+``road_tile_scan.def``     the tile's 4 chains as DEF ``SCANCHAINS``, each an
+                           ``ORDERED`` list of its flops with their ``SI``
+                           and ``QN`` pins, from ``START PIN scan_in[c]`` to
+                           ``STOP PIN scan_out[c]``
+``abelia_sc_scan.def``     the 40 chains of the macro in the same form, where
+                           each tile chain is one element (the tile instance,
+                           its ``scan_in[c]`` and ``scan_out[c]`` pins and
+                           its length as ``BITS``)
+``road_tile_scan.txt``,    the same chains as tables, giving for each element
+``abelia_sc_scan.txt``     its position in bits from ``scan_in``, its pins,
+                           and whether the bit that it holds is the
+                           complement of the bit shifted in
+========================== ==================================================
+
+For example, top chain 0 runs through chain 0 of ``u_tile_00`` (positions 1
+to 493) and then chain 0 of ``u_tile_01`` (positions 494 to 986). Position 494
+holds the shifted bit inverted, because 493 flops lie before it, and the chain
+as a whole does not invert. The tile's file lists the 493 flops inside each of
+those elements.
+
+The chip's ATPG takes each chain's ports, ``scan_en`` (high to shift) and the
+shift clock (``clk``, rising edge) for its test setup, traces the chains
+through the netlists itself, and must arrive at exactly these lengths and
+inversions, with the tile's file expanding each tile element of the top's. A
+tool that reads DEF scan chains, such as the chip's layout tool, can read the
+DEF files as they stand. Each chain is a ``PARTITION`` of its own, so that no
+tool moves a flop from one chain to another. The macro is routed, and its
+chains cannot be reordered at the chip. Once the files are
+written, ``make views`` traces the chains again in the handed-off netlists,
+compares them with both files and with the scan shift simulation, and stops
+before the manifest on any difference in chains, order, pins, lengths or
+inversions.
+
 Power
 =====
 
@@ -201,6 +240,8 @@ View                                    Content
 ``road_tile_{slow,typical,fast}.lib``   the tile's timing models at SS, TT and FF
 ``road_tile.v``, ``road_tile.spef``     the tile's netlist and parasitics, for flat timing
 ``flat_instances_{SS,FF}.csv``          per tile instance: loop slack and insertion range
+``{abelia_sc,road_tile}_scan.def``      scan chains as DEF ``SCANCHAINS`` (see Scan)
+``{abelia_sc,road_tile}_scan.txt``      scan chains as tables, with each bit's polarity
 ``MANIFEST.txt``                        each file with its size, hash and source
 ======================================= =======================================================
 
@@ -222,4 +263,7 @@ Not checked
   alone, because sign-off holds ``scan_en`` constant in both modes. They are
   held to zero slack, with no sign-off figure to compare.
 * DRC at the top is sampled by sign-off: each run judges 171 of 855 windows.
-* No ATPG, dynamic IR drop or electromigration check was run.
+* No ATPG, dynamic IR drop or electromigration check was run. The scan chain
+  files were read back by our own check and by OpenROAD's DEF reader (each
+  with its level's final DEF, 4 chains of 1,973 flops and 40 chains of 9,228
+  elements), not by an ATPG.
