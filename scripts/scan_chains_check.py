@@ -275,6 +275,13 @@ def trace(module, blocks):
 
 def read_def(path):
     """SCANCHAINS of a DEF file, with the DEF escapes taken out of names."""
+    try:
+        return read_scan_chains(path)
+    except IndexError:
+        raise ValueError(f"{path} ends inside its SCANCHAINS section")
+
+
+def read_scan_chains(path):
     with open(path) as stream:
         text = "\n".join(line.split("#", 1)[0] for line in stream.read().split("\n"))
     words = text.split()
