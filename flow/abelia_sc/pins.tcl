@@ -1,5 +1,5 @@
-# Top pins: streams and scan at the column's ends, the clock under the middle
-# of the rows
+# Top pins: streams and scan at the column's ends, the tile pairs' scan
+# inputs beside their tiles, the clock under the middle of the rows
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -25,19 +25,33 @@ foreach inst [$block getInsts] {
         }
         road_tile {
             set tile_span([$inst getName]) [list [microns [$box xMin]] [microns [$box xMax]]]
+            set tile_south([$inst getName]) [expr {[$box yMin] < [[$block getDieArea] yCenter]}]
         }
     }
 }
 set column_west [expr {[microns [[$block getCoreArea] xMin]] + 1.0}]
 set column_east [expr {[lindex $tile_span(u_tile_00) 0] - 1.0}]
 
-# Streams and scan
+# Streams and the top's own scan
 # The input stage sits at the column's foot, east of the SRAM stacks, and the
-# output buffer at its top, beside tile 15. Scan runs at the shift clock only,
-# so its pins join the streams' groups. A micron at each side keeps the pins
-# off the macros' edges.
-set_io_pin_constraint -pin_names [concat cl_valid cl_ready [bits cl_data 0 255] rst_n scan_en [bits scan_in 0 39]] \
+# output buffer at its top, beside tile 15. The top's own chains and the scan
+# outputs run at the shift clock only, so their pins join the streams'
+# groups. A micron at each side keeps the pins off the macros' edges.
+set_io_pin_constraint -pin_names [concat cl_valid cl_ready [bits cl_data 0 255] rst_n scan_en [bits scan_in 32 39]] \
     -region bottom:[expr {$sram_east + 1.0}]-$column_east
+
+# Scan inputs of the tile pairs
+# The tiles' models cannot show that a low scan_en blocks a chain input, so
+# these inputs are timed at the functional clock too. Each pair's four inputs
+# sit on the die edge beside the even tile that they enter, because from the
+# column's foot the path to tile 8 was 19 ps too long at 800 ps.
+for {set pair 0} {$pair < 8} {incr pair} {
+    set tile [format u_tile_%02d [expr {2 * $pair}]]
+    set edge [expr {$tile_south($tile) ? "bottom" : "top"}]
+    lassign $tile_span($tile) west east
+    set_io_pin_constraint -pin_names [bits scan_in [expr {4 * $pair}] [expr {4 * $pair + 3}]] \
+        -region $edge:[expr {$west + 1.0}]-[expr {$east - 1.0}]
+}
 set_io_pin_constraint -pin_names [concat sc_valid sc_ready [bits sc_data 0 63] [bits scan_out 0 39]] \
     -region top:$column_west-$column_east
 
