@@ -17,6 +17,15 @@ sdc = ["constraints/abelia_sc.sdc"]
 name = "shift"
 sdc = ["constraints/abelia_sc.sdc"]
 
+# Speed grade
+# The functional clock is signed off at 800 ps (1.25 GHz), tighter than the
+# specification's longest period of 888.8 ps.
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 0.8
+uncertainty_ns = [0.008, 0.027]
+
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["sim/fakeregfile_64x64.v"]

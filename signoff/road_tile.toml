@@ -14,6 +14,15 @@ sdc = ["constraints/road_tile.sdc"]
 name = "shift"
 sdc = ["constraints/road_tile.sdc"]
 
+# Speed grade
+# The functional clock is signed off at 800 ps (1.25 GHz), tighter than the
+# specification's longest period of 888.8 ps.
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 0.8
+uncertainty_ns = [0.008, 0.027]
+
 # The chain hop gives each side of a tile port half the period. A chain
 # input arrives no earlier than 35 ps after the mean clock arrival, since a
 # port register launches it, and a chain output changes no earlier than
