@@ -78,6 +78,9 @@ export SCAN_PORT_BUFFER = BUFx2_ASAP7_75t_R
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/scan_stitch.tcl
 export SCAN_RESTITCH_TCL = $(PROJECT_DIR)/flow/scripts/scan_restitch.tcl
 
+# Repair after placement
+export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(TOP_FLOW_DIR)/port_buffers.tcl
+
 # Clock tree
 # clock_tree.tcl builds the trunk and the tiles' H-tree and leaves the
 # register tree to the builder, whose options stand in abelia_sc.mk. Nets of

@@ -1,0 +1,15 @@
+# Port nets kept as they are
+# Timing repair after placement may rebuild the logic behind a port buffer
+# and drop the buffer (sc_ready lost its own at 800 ps), while sign-off wants
+# a buffer at every port that switches. The nets of the data ports are
+# therefore left untouched from here on.
+set kept 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {[$net getSigType] ne "SIGNAL" || [$bterm getName] eq "clk"} {
+        continue
+    }
+    $net setDoNotTouch 1
+    incr kept
+}
+utl::info FLW 935 "$kept port nets kept as they are"
