@@ -33,6 +33,8 @@ VIEWS = [
      "sign-off of abelia_sc", None),
     ("abelia_sc_func.sdc", "top constraints, functional mode", "scripts/handoff_sdc.tcl", None),
     ("abelia_sc_shift.sdc", "top constraints, scan shift mode", "scripts/handoff_sdc.tcl", None),
+    ("abelia_sc_func_888p8.sdc", "top constraints, functional mode at the chip's clock of 888.8 ps",
+     "scripts/handoff_sdc.tcl", None),
     ("road_tile.gds", "tile layout", "make tile-final", ("abelia_sc", "build/road_tile/road_tile.gds")),
     ("road_tile.lef", "tile abstract", "make tile-views", ("abelia_sc", "build/road_tile/views/road_tile.lef")),
     ("road_tile_slow.lib", "tile timing model at SS", "make tile-views",
