@@ -35,9 +35,11 @@ and the sorter north of it. The LEF abstract gives every pin's exact shape.
 Clock
 =====
 
-``clk`` is the only clock: 888.8 ps (1.125 GHz) in functional mode and 10 ns
-in scan shift. It enters on M5 at x = 254.5 um on the south edge, under the
-middle of the tile rows. The tree inside the macro runs from that pin to every
+``clk`` is the only clock. The chip runs it at 888.8 ps (1.125 GHz) in
+functional mode and at 10 ns in scan shift. The macro is built and signed off
+as a faster grade, with a functional period of 800 ps (1.25 GHz), so every
+functional setup check has 88.8 ps more at the chip's clock. The clock enters
+on M5 at x = 254.5 um on the south edge, under the middle of the tile rows. The tree inside the macro runs from that pin to every
 flop, the tiles' included.
 
 The insertion delay from the pin to the flops, measured by flat timing with
@@ -95,6 +97,28 @@ is the default). Read with the hand-off netlist, SPEF and Liberty, it gives
 sign-off's setup and hold slacks in both modes to 0.001 ps at every corner
 (run record *Hand-off SDC against sign-off*, sections Shift SDC with scan_en
 free and Release 1.1).
+
+The functional file holds the 800 ps period at which the views are signed
+off. The hand-off also carries the functional SDC at the chip's clock,
+``abelia_sc_func_888p8.sdc``, in which every line but the clock period is that
+of ``abelia_sc_func.sdc``. This is the file to time the macro with in the
+chip. Every functional path of the macro is a single-cycle path of ``clk``, so
+its hold slacks are those of the 800 ps file and its setup slacks are 88.8 ps
+larger.
+
+``make handoff-timing`` checks this. After it has timed the views with both
+800 ps files at SS, TT and FF against sign-off, it times them with the
+888.8 ps file at the same corners and compares each run with the 800 ps
+functional run of its corner. A run passes only when
+
+* the file differs from ``abelia_sc_func.sdc`` in the clock period alone, and
+  that period is 888.8 ps,
+* every register clock pin gets a rising clock edge,
+* the worst hold path is the 800 ps run's, with its slack within 0.001 ps, and
+* the worst setup slack is at least the 800 ps run's plus 88.8 ps, within
+  0.001 ps.
+
+Each run prints its worst setup and hold slack with the path.
 
 The shift SDC leaves ``scan_en`` free, where the block's own sign-off holds it
 at 1. With the kit's stock clock gate model (``ICGx*``), the open timer
@@ -235,7 +259,8 @@ View                                    Content
 ``abelia_sc.v``                         netlist without fill, decap and tap cells
 ``abelia_sc_{slow,typical,fast}.lib``   timing models at SS, TT and FF
 ``abelia_sc.spef``                      sign-off's extraction (one rule set for every corner)
-``abelia_sc_{func,shift}.sdc``          constraints by mode
+``abelia_sc_{func,shift}.sdc``          constraints by mode, functional at 800 ps as signed off
+``abelia_sc_func_888p8.sdc``            functional constraints at the chip's 888.8 ps
 ``road_tile.gds``, ``road_tile.lef``    the tile's layout and abstract
 ``road_tile_{slow,typical,fast}.lib``   the tile's timing models at SS, TT and FF
 ``road_tile.v``, ``road_tile.spef``     the tile's netlist and parasitics, for flat timing
