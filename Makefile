@@ -148,19 +148,28 @@ views:
 		| tee $(HANDOFF)/logs/scan_check_abelia_sc.log | tail -1
 	python3 scripts/handoff_manifest.py $(HANDOFF)
 
-# The hand-off SDC of each mode against sign-off's slacks, at each corner
+# The hand-off SDC of each mode against sign-off's slacks, at each corner.
+# The functional SDC at the chip's clock is then judged against the
+# functional run of the same corner, which must therefore run first.
+CHIP_SDC = $(HANDOFF)/abelia_sc_func_888p8.sdc
+
 handoff-timing:
 	mkdir -p $(HANDOFF)/logs
 	@failed=""; \
-	for mode in func shift; do \
+	for run in func shift func_888p8; do \
 		for corner in SS TT FF; do \
-			log=$(HANDOFF)/logs/timing_$${mode}_$$corner.log; \
-			if HANDOFF_DIR=$(HANDOFF) TOP_NETLIST=$(HANDOFF)/abelia_sc.v HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner \
-				sta -no_splash -exit scripts/handoff_timing.tcl > $$log 2>&1; then \
-				echo "PASS $$mode $$corner"; \
+			log=$(HANDOFF)/logs/timing_$${run}_$$corner.log; \
+			case $$run in \
+				func_888p8) settings="HANDOFF_MODE=func HANDOFF_SDC=$(CHIP_SDC) HANDOFF_GRADE_LOG=$(HANDOFF)/logs/timing_func_$$corner.log" ;; \
+				*) settings="HANDOFF_MODE=$$run" ;; \
+			esac; \
+			if env $$settings HANDOFF_DIR=$(HANDOFF) TOP_NETLIST=$(HANDOFF)/abelia_sc.v HANDOFF_CORNER=$$corner \
+				sta -threads 1 -no_splash -exit scripts/handoff_timing.tcl > $$log 2>&1; then \
+				echo "PASS $$run $$corner"; \
 			else \
-				echo "FAIL $$mode $$corner:"; grep -E '^FAIL' $$log; failed="$$failed $$mode/$$corner"; \
+				echo "FAIL $$run $$corner:"; grep -E '^FAIL' $$log; failed="$$failed $$run/$$corner"; \
 			fi; \
+			grep -E '^(setup|hold) ' $$log | sed 's/^/    /'; \
 		done; \
 	done; \
 	if [ -n "$$failed" ]; then echo "handoff-timing failed:$$failed"; exit 1; fi

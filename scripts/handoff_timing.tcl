@@ -1,10 +1,11 @@
-# Worst setup and hold of the top under one hand-off SDC, against sign-off's figures
+# Worst setup and hold of the top under one hand-off SDC, against sign-off's figures or the grade's
 #
-# Usage: HANDOFF_MODE=func|shift HANDOFF_CORNER=SS|TT|FF [HANDOFF_SDC=FILE] sta -no_splash -exit scripts/handoff_timing.tcl
+# Usage: HANDOFF_MODE=func|shift HANDOFF_CORNER=SS|TT|FF [HANDOFF_SDC=FILE] [HANDOFF_GRADE_LOG=LOG] sta -no_splash -exit scripts/handoff_timing.tcl
 
 package require json
 
 set tolerance 2.0
+set grade_tolerance 0.001
 set failures 0
 
 proc verdict {name ok detail} {
@@ -49,6 +50,7 @@ set spef [setting TOP_SPEF_$corner build/signoff/abelia_sc/parasitics/$corner.sp
 set tile_views [setting TILE_VIEWS build/road_tile/views]
 set platform [setting PLATFORM_DIR [setting FLOW_HOME /opt/orfs/flow]/platforms/asap7]
 set report [setting SIGNOFF_REPORT build/signoff/abelia_sc/report.json]
+set grade_log [setting HANDOFF_GRADE_LOG ""]
 set kit_libs $platform/lib/NLDM
 
 # The kit's own libraries, as an integrator has them. Sign-off reads a copy
@@ -65,7 +67,11 @@ lappend libs $tile_views/road_tile_[dict get {SS slow TT typical FF fast} $corne
 puts "mode $mode, corner $corner"
 puts "constraints: $sdc"
 puts "design: $netlist, $spef"
-foreach path [concat [list $sdc $netlist $spef $report] $libs] {
+set reference $report
+if {$grade_log ne ""} {
+    set reference $grade_log
+}
+foreach path [concat [list $sdc $netlist $spef $reference] $libs] {
     if {![file readable $path]} {
         verdict input 0 "cannot read $path"
         finish
@@ -73,20 +79,126 @@ foreach path [concat [list $sdc $netlist $spef $report] $libs] {
 }
 
 # Sign-off's figures
-set channel [open $report]
-set text [read $channel]
-close $channel
-if {[catch { dict get [json::json2dict $text] figures } figures]} {
-    verdict "sign-off figures" 0 "cannot read the figures of $report: $figures"
-    finish
-}
-foreach check {setup hold} {
-    set key ${check}_slack_${mode}_${corner}_ns
-    if {![dict exists $figures $key]} {
-        verdict "sign-off figures" 0 "$key not in $report"
+if {$grade_log eq ""} {
+    set channel [open $report]
+    set text [read $channel]
+    close $channel
+    if {[catch { dict get [json::json2dict $text] figures } figures]} {
+        verdict "sign-off figures" 0 "cannot read the figures of $report: $figures"
         finish
     }
-    set signoff($check) [expr {1000.0 * [dict get $figures $key]}]
+    foreach check {setup hold} {
+        set key ${check}_slack_${mode}_${corner}_ns
+        if {![dict exists $figures $key]} {
+            verdict "sign-off figures" 0 "$key not in $report"
+            finish
+        }
+        set signoff($check) [expr {1000.0 * [dict get $figures $key]}]
+    }
+}
+
+# The grade's figures
+# With a grade log, the file is the grade's functional SDC at another period,
+# and this run is judged against the run of the grade's file at the same
+# corner: the same worst hold path and slack, and setup better by at least
+# the difference of the periods. The period must be the one that the file's
+# name gives (abelia_sc_func_888p8.sdc holds 888.8 ps).
+proc constraint_lines {file} {
+    set channel [open $file]
+    set text [read $channel]
+    close $channel
+    set lines {}
+    set periods {}
+    foreach line [split $text \n] {
+        set line [string trim $line]
+        if {$line eq "" || [string index $line 0] eq "#"} continue
+        if {[regexp {^create_clock .*-period (\S+)} $line -> period]} {
+            lappend periods $period
+            regsub -- {-period \S+} $line {-period PERIOD} line
+        }
+        lappend lines $line
+    }
+    list $lines $periods
+}
+
+if {$grade_log ne ""} {
+    set channel [open $grade_log]
+    set text [read $channel]
+    close $channel
+    set grade {setup {} hold {}}
+    foreach line [split $text \n] {
+        if {[regexp {^mode (\S+), corner (\S+)$} $line -> grade_mode grade_corner]} {
+            dict set grade run "$grade_mode $grade_corner"
+        } elseif {[regexp {^constraints: (.*)$} $line -> path]} {
+            dict set grade sdc $path
+        } elseif {[regexp {^design: (.*)$} $line -> design]} {
+            dict set grade design $design
+        } elseif {[regexp {^PASS clocks: } $line]} {
+            dict set grade clocked 1
+        } elseif {[regexp {^(setup|hold) +([-+][0-9.]+) ps  (\S+) to (\S+)$} $line -> check slack start end]} {
+            dict lappend grade $check [list $slack $start $end]
+        }
+    }
+    set problems {}
+    if {$mode ne "func"} {
+        lappend problems "a grade is compared in functional mode only, not $mode"
+    }
+    if {![dict exists $grade run] || [dict get $grade run] ne "func $corner"} {
+        lappend problems "the log is not of a functional run at $corner"
+    }
+    if {![dict exists $grade design] || [dict get $grade design] ne "$netlist, $spef"} {
+        lappend problems "the log times another design than $netlist, $spef"
+    }
+    if {![dict exists $grade clocked]} {
+        lappend problems "the log does not show every register clocked"
+    }
+    foreach check {setup hold} {
+        if {[llength [dict get $grade $check]] != 1} {
+            lappend problems "the log has [llength [dict get $grade $check]] worst $check lines, not one"
+        }
+    }
+    if {![dict exists $grade sdc] || ![file readable [dict get $grade sdc]]} {
+        lappend problems "the grade's SDC cannot be read"
+    }
+    if {[llength $problems]} {
+        verdict "grade run" 0 "$grade_log: [join $problems {; }]"
+        finish
+    }
+    set grade_sdc [dict get $grade sdc]
+    verdict "grade run" 1 "$grade_log, with every register clocked under $grade_sdc"
+
+    lassign [constraint_lines $grade_sdc] grade_lines grade_periods
+    lassign [constraint_lines $sdc] lines periods
+    set differences {}
+    foreach grade_line $grade_lines line $lines {
+        if {$line ne $grade_line} {
+            lappend differences "'$line' where the grade has '$grade_line'"
+        }
+    }
+    if {[llength $periods] != 1 || [llength $grade_periods] != 1} {
+        lappend differences "[llength $periods] clocks where the grade has [llength $grade_periods], not one each"
+    }
+    verdict "same constraints" [expr {![llength $differences]}] \
+        [expr {[llength $differences] ? "[llength $differences] of [llength $lines] lines differ, first [lindex $differences 0]" : "every line but the clock period is the grade's"}]
+    if {[llength $differences]} {
+        finish
+    }
+
+    set period [lindex $periods 0]
+    set grade_period [lindex $grade_periods 0]
+    if {![regexp {_(\d+)p(\d+)\.sdc$} $sdc -> whole fraction]} {
+        verdict period 0 "the name of $sdc gives no period"
+        finish
+    }
+    set named "$whole.$fraction"
+    verdict period [expr {$period == $named}] "$period ps in the file, $named ps in its name, $grade_period ps in the grade's"
+    if {$period != $named} {
+        finish
+    }
+    set gain [expr {$period - $grade_period}]
+    foreach check {setup hold} {
+        set grade_worst($check) [lindex [dict get $grade $check] 0]
+    }
 }
 
 # Self-contained constraints
@@ -220,10 +332,26 @@ foreach {check delay} {setup max hold min} {
     }
     lassign $found slack start end
     puts [format "%-5s %+9.3f ps  %s to %s" $check $slack $start $end]
-    set difference [expr {$slack - $signoff($check)}]
-    verdict "$check $mode $corner" [expr {abs($difference) <= $tolerance}] \
-        [format "hand-off %+.3f ps, sign-off %+.3f ps, difference %+.3f ps (%.0f ps allowed)" \
-            $slack $signoff($check) $difference $tolerance]
+    if {$grade_log eq ""} {
+        set difference [expr {$slack - $signoff($check)}]
+        verdict "$check $mode $corner" [expr {abs($difference) <= $tolerance}] \
+            [format "hand-off %+.3f ps, sign-off %+.3f ps, difference %+.3f ps (%.0f ps allowed)" \
+                $slack $signoff($check) $difference $tolerance]
+    } elseif {$check eq "hold"} {
+        lassign $grade_worst(hold) grade_slack grade_start grade_end
+        set difference [expr {$slack - $grade_slack}]
+        set same [expr {$start eq $grade_start && $end eq $grade_end}]
+        verdict "hold $mode $corner at $period ps" [expr {$same && abs($difference) <= $grade_tolerance}] \
+            [format "%+.3f ps, grade %+.3f ps at %s ps, difference %+.3f ps (%s ps allowed), %s" \
+                $slack $grade_slack $grade_period $difference $grade_tolerance \
+                [expr {$same ? "same path" : "the grade's path is $grade_start to $grade_end"}]]
+    } else {
+        set grade_slack [lindex $grade_worst(setup) 0]
+        set least [expr {$grade_slack + $gain}]
+        verdict "setup $mode $corner at $period ps" [expr {$slack >= $least - $grade_tolerance}] \
+            [format "%+.3f ps, grade %+.3f ps at %s ps, so at least %+.3f ps" \
+                $slack $grade_slack $grade_period $least]
+    }
 
     set least [lindex $found 0]
     if {[llength $enable]} {

@@ -123,7 +123,7 @@ steps each one runs are listed in [tools/README.rst](tools/README.rst).
 | `make signoff` | every level from RTL to GDS with the top's ECO stage, the sign-off of each with every check, the floorplan check, the project's own checks and the hold-buffer census; it fails at the end if any of them failed |
 | `make hold-census` | the hold buffers of both routed netlists by class |
 | `make views` | the hand-off views in `build/handoff`, with a manifest |
-| `make handoff-timing` | the hand-off SDC of each mode against sign-off's slacks at SS, TT and FF |
+| `make handoff-timing` | the hand-off SDC of each mode against sign-off's slacks at SS, TT and FF, then the functional SDC at the chip's 888.8 ps against the 800 ps functional runs |
 | `make top-eco` | the top's ECO stage on its routed layout, which sign-off judges |
 | `make doc-picture` | the pictures of both routed layouts in `doc/pictures` |
 
