@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
 # The functional SDC at the chip's clock must fail against its grade when its
-# period or a budget was edited, and when the grade's slacks were. The runs
-# need make views and the functional run of make handoff-timing at SS.
+# period or a budget was edited, and when the grade's slacks were, and the
+# generator must refuse a clock with a waveform of its own. The runs need make
+# views and the functional run of make handoff-timing at SS.
 set -u -o pipefail
 cd "$(dirname "$0")/.."
 
@@ -61,6 +62,28 @@ expect_fail budget "$work/budget/abelia_sc_func_888p8.sdc" "$grade" \
     "^FAIL same constraints: 1 of [0-9]* lines differ"
 expect_fail grade_slack "$sdc" "$work/grade/timing_func_SS.log" \
     "^FAIL setup func SS at 888.8 ps" "^FAIL hold func SS at 888.8 ps"
+
+# Generator, its writing session alone
+# The waveform stops the session before the arrivals are used, so none are given.
+mkdir -p "$work/waveform"
+sed -f $cases/clock_waveform.sed constraints/abelia_sc.sdc > "$work/waveform/abelia_sc.sdc"
+HANDOFF_STEP=write SIGNOFF_MODE=func HANDOFF_ARRIVALS="SS {} TT {} FF {}" HANDOFF_PERIOD=888.8 \
+    HANDOFF_FILE="$work/waveform/abelia_sc_func_888p8.sdc" HANDOFF_SCRATCH="$work/waveform/held.sdc" \
+    TOP_SDC="$work/waveform/abelia_sc.sdc" \
+    openroad -threads 1 -no_splash -exit scripts/handoff_sdc.tcl > "$work/waveform.log" 2>&1
+status=$?
+message="FAIL func: the clock has a waveform, which the hand-off cannot move to 888.8 ps"
+if [ $status -eq 0 ]; then
+    echo "FAIL waveform: the generator wrote the file"
+    failures=$((failures + 1))
+elif ! grep -q "^$message" "$work/waveform.log"; then
+    echo "FAIL waveform: exit $status without '$message'"
+    grep -E '^FAIL' "$work/waveform.log"
+    failures=$((failures + 1))
+else
+    echo "PASS waveform: exit $status"
+    echo "    $message"
+fi
 
 if [ $failures -ne 0 ]; then
     echo "HANDOFF GRADE TEST FAIL ($failures items)"
