@@ -108,3 +108,27 @@ The hop row names the hold-buffer count as its   minor     A minimum input budge
 cover, yet release 1.0 carries 9,488 hold                  chain inputs, derived from flat timing at FF,    record *Release 1.1*
 buffers in the tiles                                       and chains restitched by clock leaf
 ================================================ ========= ================================================ ==============================================
+
+Release 1.1 review
+==================
+
+Release 1.1 was read again before the 1.25 GHz speed grade. The findings
+were fixed in release 1.2:
+
+================================================ ========= ================================================ ==============================================
+Failing case                                     Severity  Fix                                              Covered by
+================================================ ========= ================================================ ==============================================
+The chain budgets are held at the receiving end  moderate  The tile's chain outputs change no earlier than   Sign-off ``slack`` at each level, and flat
+only. The tile's chain outputs have a minimum              40 ps after its mean clock arrival. The tile's   timing's per-instance report; each level
+output delay of 0 ps, and nothing at the top               timing view raises the hold constraint of each   fails once on a case that falls short
+aims at 35 ps into the chain inputs that it                chain input to the mean insertion plus 35 ps,    (``tests/cases/budgets``, record
+drives                                                     so the top's hold check and repair hold what it  *Release 1.2*)
+                                                           drives into a tile to that budget
+The Release 1.0 review table gives the tile's    minor     The table gives 35 ps                            This document
+chain-input budget as 40 ps, and the constraint
+is 35 ps
+The hand-off carries no scan chain description,  minor     ``make views`` writes DEF SCANCHAINS and a table ``make views`` manifest; CI step
+so a chip's ATPG cannot read the chains                    of every chain for each level from the routed    ``scan_description`` on small stitched
+                                                           database, checked against the chains traced      netlists, with a case of two flops swapped
+                                                           from the netlist and the scan shift run
+================================================ ========= ================================================ ==============================================
