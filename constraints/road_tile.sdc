@@ -70,17 +70,27 @@ set chain_inputs [get_ports {sat_in_* res_in_* scan_in*}]
 set_input_delay {*}$outside -max $half $chain_inputs
 set_input_delay {*}$outside -min $chain_input_min $chain_inputs
 
-# A chain output is the next tile's chain input, so it must not change
-# earlier than that input's budget after the mean clock arrival. The output
-# keeps 5 ps more for the difference between the two tiles' mean arrivals
-# (the top's clock report gave at most 1.5 ps between neighbouring port
-# registers on the build of commit be5cb49), and takes no credit for the
+# A chain output is the next tile's chain input, which counts on 35 ps after
+# its own mean clock arrival. The output's hold check adds the 8 ps of hold
+# uncertainty to the minimum output delay, so the layout must give the output
+# 8 ps more than the delay states. The delay is therefore the budget less
+# that uncertainty, plus 5 ps for the difference between the two tiles' mean
+# arrivals (the top's clock report gave at most 1.5 ps between neighbouring
+# port registers on the build of commit be5cb49), with no credit for the
 # channel wire. The negative minimum output delay makes this the output's
 # hold check.
-set chain_output_min 40
+# The flow keeps a minimum of 0, because its hold repair pads every endpoint
+# that meets hold narrowly: with the budget, it put 155 hold buffers behind
+# the outputs at 800 ps, 147 of them on outputs that met the budget already.
+# The outputs meet it without repair, and sign-off holds it.
+set chain_output_min 32
 set chain_outputs [get_ports {sat_out_* res_out_* scan_out*}]
 set_output_delay {*}$outside -max $half $chain_outputs
-set_output_delay {*}$outside -min [expr {-$chain_output_min}] $chain_outputs
+if {$mode eq "flow"} {
+    set_output_delay {*}$outside -min 0 $chain_outputs
+} else {
+    set_output_delay {*}$outside -min [expr {-$chain_output_min}] $chain_outputs
+}
 
 # Reset and scan enable
 set control_inputs [get_ports {rst_n scan_en}]

@@ -26,14 +26,14 @@ uncertainty_ns = [0.008, 0.027]
 # The chain hop gives each side of a tile port half the period. A chain
 # input arrives no earlier than 35 ps after the mean clock arrival, since a
 # port register launches it, and a chain output changes no earlier than
-# 40 ps after it, so that the next tile's input keeps its budget (both
-# derivations stand in the constraints). The reset and scan enable keep a
+# 32 ps after it, plus the 8 ps of hold uncertainty, so that the next tile's
+# input keeps its budget (both derivations stand in the constraints). The reset and scan enable keep a
 # minimum of 0.
 [[timing.port]]
 name = "*"
 modes = ["func"]
 input_ns = [0.035, 0.400]
-output_ns = [-0.040, 0.400]
+output_ns = [-0.032, 0.400]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
@@ -41,7 +41,7 @@ load_ff = 4.0
 name = "*"
 modes = ["shift"]
 input_ns = [0.035, 3.0]
-output_ns = [-0.040, 3.0]
+output_ns = [-0.032, 3.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
