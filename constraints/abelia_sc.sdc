@@ -72,6 +72,35 @@ if {$mode eq "shift"} {
     set_output_delay {*}$outside -min 0 $outputs
 }
 
+# Chain inputs that the top drives
+# The satellite chain enters tile 0 from the streamer, and each pair's scan
+# chain enters its even tile from a scan input. A tile is signed off with its
+# chain inputs arriving between its chain-input minimum (35 ps, in the tile's
+# constraints) and half the period after the mean clock arrival, and its
+# model's hold constraint asks for less than that minimum. The same budget is
+# set here on these pins, where it takes the place of the model's checks. The
+# top's registers' mean arrival stands for the tile's, which lies a few ps
+# earlier, so the minimum is held with that much to spare. Flat timing checks
+# every chain input against the tile's own mean.
+set tile_chain_input_min 35
+set tile_half [expr {$period / 2}]
+set driven_scan_inputs [get_pins {u_tile_00/scan_in* u_tile_02/scan_in* u_tile_04/scan_in* u_tile_06/scan_in*
+    u_tile_08/scan_in* u_tile_10/scan_in* u_tile_12/scan_in* u_tile_14/scan_in*}]
+set driven_chain_inputs [concat [get_pins u_tile_00/sat_in_*] $driven_scan_inputs]
+set_output_delay {*}$outside -max $tile_half $driven_chain_inputs
+set_output_delay {*}$outside -min [expr {-$tile_chain_input_min}] $driven_chain_inputs
+
+# A scan input comes from a top scan port, whose own budget takes half the
+# period too, so the two budgets leave nothing for the wire between them. The
+# tile's scan flops take their scan input only while scan_en is high (the
+# scan flop's function in the library), and scan_en is held low in
+# functional mode. So outside shift mode the setup of these pins is left out
+# and their hold is kept. The flow, which leaves scan_en free, drops it as it
+# drops scan_en's own setup.
+if {$mode ne "shift"} {
+    set_false_path -setup -to $driven_scan_inputs
+}
+
 # Scan ports
 # The tiles' models cannot see that a low scan_en blocks their chain inputs,
 # so the chain inputs into the tiles are timed in every mode like any other
