@@ -110,8 +110,11 @@ top-cts:
 	$(call top_clock_report,$(TOP_CTS),4)
 
 # Global and detailed routing, and filler cells
+# The repair after global routing keeps no hold margin. With one, it padded
+# every end that met hold narrowly: 1,469 buffers for 13 failing ends at
+# 800 ps. Hold is repaired again on extracted wires in the ECO stage.
 top-route:
-	$(TOP_FLOW) do-route
+	$(TOP_FLOW) HOLD_SLACK_MARGIN=-0.1 do-route
 
 # Final database, extraction, and the GDS merged with the tile's
 top-final:

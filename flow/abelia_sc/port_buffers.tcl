@@ -1,3 +1,5 @@
+# Before the repair after placement
+
 # Port nets kept as they are
 # Timing repair after placement may rebuild the logic behind a port buffer
 # and drop the buffer (sc_ready lost its own at 800 ps), while sign-off wants
@@ -13,3 +15,10 @@ foreach bterm [[ord::get_db_block] getBTerms] {
     incr kept
 }
 utl::info FLW 935 "$kept port nets kept as they are"
+
+# Setup only
+# This repair runs before the clock tree, on an ideal clock, where hold means
+# nothing, and it put 542 hold buffers into the placement at 800 ps. Hold is
+# left to the repairs after the tree. The exception holds in this step's
+# session only.
+set_false_path -hold -from [get_clocks clk]
