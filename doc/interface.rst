@@ -13,7 +13,7 @@ Top ports
 =================== ===== ====== ===================================================
 Port                Width Dir    Meaning
 =================== ===== ====== ===================================================
-``clk``             1     in     1.125 GHz functional clock, 100 MHz in scan shift
+``clk``             1     in     1.125 GHz functional clock (signed off at 1.25 GHz), 100 MHz in scan shift
 ``rst_n``           1     in     synchronous reset, active low
 ``cl_data``         256   in     four cluster words, word 0 in bits [63:0]
 ``cl_valid``        1     in     ``cl_data`` holds a beat

@@ -10,8 +10,10 @@ streams every cluster through a chain of sixteen road tiles. Each tile,
 sums their energy and energy-weighted phi offset. The top divides the two sums and
 sends one supercluster word for each seed.
 
-The block is built on ASAP7 at 1.125 GHz (period 888.8 ps) in two levels: the tile,
-hardened once and placed sixteen times, and the top. There is one clock domain.
+The block runs at the chip's 1.125 GHz (period 888.8 ps) and is built on ASAP7
+as a 1.25 GHz speed grade (period 800 ps), so every functional path has
+88.8 ps in hand at the chip's clock. It has two levels: the tile, hardened
+once and placed sixteen times, and the top. There is one clock domain.
 The ports, registers and handshakes are tabulated in the interface description
 (*Abelia-SC interface*). This document covers function, timing, floorplan and
 clocking, and derives the main sizes and margins.
@@ -484,11 +486,26 @@ Port budgets count from the mean clock arrival at the registers: 400 ps of
 outside delay on the cluster inputs and 355 ps on the supercluster outputs. Every
 port is registered next to its pin. The hop between tiles leaves one tile's
 output port register and reaches the next tile's input port register across a
-10 um channel, so each tile port gets half the period as outside delay.
+10 um channel, so each tile port gets half the period as outside delay, 400 ps
+at the grade's 800 ps.
 
 Hold on the hop is the tight case at FF: 20 ps of skew between neighbouring port
 registers against a clock-to-output of about 40 ps leaves room without hold
-buffers on the chain's bits.
+buffers on the chain's bits. The chain's minimum budgets are held at both ends
+of the hop:
+
+=============================== ================================================
+Chain port                      Earliest change after the mean clock arrival
+=============================== ================================================
+tile chain input                35 ps, derived from flat timing at FF
+tile chain output               32 ps plus the 8 ps of hold uncertainty that its
+                                check adds, so 40 ps in all: the next tile's
+                                35 ps and 5 ps for the two tiles' mean arrivals
+tile chain input that the top   35 ps, set by the top's constraints on the tile
+drives (tile 0's satellite      pins in place of the tile model's checks
+inputs, even tiles' scan
+inputs)
+=============================== ================================================
 
 The SRAM views are typical-only and carry a 10% derate, so figures that rest on
 them are estimates.
