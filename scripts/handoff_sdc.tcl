@@ -38,6 +38,30 @@ set reasons {
     {set_timing_derate -cell_delay -late 1.1 [get_lib_cells {*/fakeregfile_64x64}]}
     {The strip SRAM has a typical view only, so it gets twice the derate.}
 }
+set driven_scan_inputs {}
+foreach tile {00 02 04 06 08 10 12 14} {
+    foreach bit {0 1 2 3} {
+        lappend driven_scan_inputs "u_tile_$tile/scan_in\[$bit\]"
+    }
+}
+set driven_scan_text "\[get_pins {[join [lsort $driven_scan_inputs]]}\]"
+lappend reasons "set_false_path -setup -to \[list \[get_ports {scan_out\[*\]}\] $driven_scan_text\]" \
+    {The chain outputs carry nothing that the function reads, and a scan flop takes its scan input only while scan_en is high, so outside shift mode the scan outputs and the scan inputs that the top drives into the tiles keep their hold but not their setup.}
+
+# The chain inputs that the top drives into the tiles carry the tile's chain
+# budget as delays on the tile pins, one line for each bound.
+set chain_budget_reason {The chain inputs that the top drives into the tiles (tile 0's satellite inputs, the even tiles' scan inputs) carry the tile's chain budget, from its chain-input minimum to half the period after the mean clock arrival, in place of the tile model's checks.}
+proc chain_budget {line} {
+    if {![regexp {^set_output_delay -clock \S+ -(min|max) .* \[get_pins \{([^\}]*)\}\]$} $line -> side names]} {
+        return 0
+    }
+    foreach name $names {
+        if {![regexp {^u_tile_\d+/(sat_in_\w+(\[\d+\])?|scan_in\[\d+\])$} $name]} {
+            return 0
+        }
+    }
+    return 1
+}
 
 # Lines left out
 # Each line named here for a mode is left out of that mode's hand-off SDC,
@@ -432,7 +456,7 @@ proc write_handoff {mode arrivals file period} {
     # with a reference pin, so inputs add the arrival and outputs subtract it.
     dict for {key ports} $delays {
         lassign $key command options
-        set target [port_text [lmap item $ports { lindex $item 1 }]]
+        set target [object_text $ports]
         if {$command in {set_load set_driving_cell}} {
             dict lappend sections environment "$command [join $options] $target"
             continue
@@ -531,6 +555,9 @@ proc write_handoff {mode arrivals file period} {
         set last ""
         foreach line $lines {
             if {$section in {case exception} || [regexp {\[get_(lib_cells|cells|pins|nets) } $line]} {
+                if {![dict exists $reasons $line] && [chain_budget $line]} {
+                    dict set reasons $line $::chain_budget_reason
+                }
                 if {![dict exists $reasons $line]} {
                     close $out
                     file delete $file
