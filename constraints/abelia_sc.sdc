@@ -82,13 +82,19 @@ if {$mode eq "shift"} {
 # top's registers' mean arrival stands for the tile's, which lies a few ps
 # earlier, so the minimum is held with that much to spare. Flat timing checks
 # every chain input against the tile's own mean.
+# Flat timing reads the tiles' own netlists, where these are a module's pins
+# that take no delay, and checks the budget against each tile's registers.
 set tile_chain_input_min 35
 set tile_half [expr {$period / 2}]
-set driven_scan_inputs [get_pins {u_tile_00/scan_in* u_tile_02/scan_in* u_tile_04/scan_in* u_tile_06/scan_in*
-    u_tile_08/scan_in* u_tile_10/scan_in* u_tile_12/scan_in* u_tile_14/scan_in*}]
-set driven_chain_inputs [concat [get_pins u_tile_00/sat_in_*] $driven_scan_inputs]
-set_output_delay {*}$outside -max $tile_half $driven_chain_inputs
-set_output_delay {*}$outside -min [expr {-$tile_chain_input_min}] $driven_chain_inputs
+set driven_scan_inputs {}
+set driven_chain_inputs {}
+if {![get_property [get_cells u_tile_00] is_hierarchical]} {
+    set driven_scan_inputs [get_pins {u_tile_00/scan_in* u_tile_02/scan_in* u_tile_04/scan_in* u_tile_06/scan_in*
+        u_tile_08/scan_in* u_tile_10/scan_in* u_tile_12/scan_in* u_tile_14/scan_in*}]
+    set driven_chain_inputs [concat [get_pins u_tile_00/sat_in_*] $driven_scan_inputs]
+    set_output_delay {*}$outside -max $tile_half $driven_chain_inputs
+    set_output_delay {*}$outside -min [expr {-$tile_chain_input_min}] $driven_chain_inputs
+}
 
 # A scan input comes from a top scan port, whose own budget takes half the
 # period too, so the two budgets leave nothing for the wire between them. The
@@ -97,7 +103,7 @@ set_output_delay {*}$outside -min [expr {-$tile_chain_input_min}] $driven_chain_
 # functional mode. So outside shift mode the setup of these pins is left out
 # and their hold is kept. The flow, which leaves scan_en free, drops it as it
 # drops scan_en's own setup.
-if {$mode ne "shift"} {
+if {$mode ne "shift" && [llength $driven_scan_inputs]} {
     set_false_path -setup -to $driven_scan_inputs
 }
 
