@@ -1,5 +1,8 @@
 include = "signoff/abelia_sc.limits.toml"
 design = "design.json"
+# The speed grade's functional period, 0.8 ns, is the design's target_ns,
+# which sign-off's sdc check holds. The limits name the clock themselves, so
+# a [[timing.clock]] entry here would not be read.
 
 [vars]
 tile_views = "build/road_tile/views"
@@ -16,15 +19,6 @@ sdc = ["constraints/abelia_sc.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/abelia_sc.sdc"]
-
-# Speed grade
-# The functional clock is signed off at 800 ps (1.25 GHz), tighter than the
-# specification's longest period of 888.8 ps.
-[[timing.clock]]
-name = "clk"
-modes = ["func"]
-period_ns = 0.8
-uncertainty_ns = [0.008, 0.027]
 
 [[macro]]
 name = "fakeregfile_64x64"

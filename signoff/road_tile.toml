@@ -1,5 +1,8 @@
 include = "signoff/road_tile.limits.toml"
 design = "designs/road_tile.json"
+# The speed grade's functional period, 0.8 ns, is the design's target_ns,
+# which sign-off's sdc check holds. The limits name the clock themselves, so
+# a [[timing.clock]] entry here would not be read.
 
 [files]
 synth = "build/road_tile/synth/road_tile.v"
@@ -13,15 +16,6 @@ sdc = ["constraints/road_tile.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/road_tile.sdc"]
-
-# Speed grade
-# The functional clock is signed off at 800 ps (1.25 GHz), tighter than the
-# specification's longest period of 888.8 ps.
-[[timing.clock]]
-name = "clk"
-modes = ["func"]
-period_ns = 0.8
-uncertainty_ns = [0.008, 0.027]
 
 # The chain hop gives each side of a tile port half the period. A chain
 # input arrives no earlier than 35 ps after the mean clock arrival, since a
