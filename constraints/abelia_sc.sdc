@@ -96,15 +96,15 @@ if {![get_property [get_cells u_tile_00] is_hierarchical]} {
     set_output_delay {*}$outside -min [expr {-$tile_chain_input_min}] $driven_chain_inputs
 }
 
-# A scan input comes from a top scan port, whose own budget takes half the
-# period too, so the two budgets leave nothing for the wire between them. The
-# tile's scan flops take their scan input only while scan_en is high (the
-# scan flop's function in the library), and scan_en is held low in
-# functional mode. So outside shift mode the setup of these pins is left out
-# and their hold is kept. The flow, which leaves scan_en free, drops it as it
-# drops scan_en's own setup.
-if {$mode ne "shift" && [llength $driven_scan_inputs]} {
-    set_false_path -setup -to $driven_scan_inputs
+# A scan input of a tile pair comes from a top scan port, whose own budget
+# takes half the period too, so the two budgets leave nothing for the wire
+# between them. A scan flop takes its scan input only while scan_en is high
+# (the scan flop's function in the library), and scan_en is held low in
+# functional mode. So outside shift mode the setup of the paths from the scan
+# ports is left out and their hold is kept. The flow, which leaves scan_en
+# free, drops it as it drops scan_en's own setup.
+if {$mode ne "shift"} {
+    set_false_path -setup -from [get_ports scan_in*]
 }
 
 # Scan ports

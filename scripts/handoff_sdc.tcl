@@ -38,15 +38,8 @@ set reasons {
     {set_timing_derate -cell_delay -late 1.1 [get_lib_cells {*/fakeregfile_64x64}]}
     {The strip SRAM has a typical view only, so it gets twice the derate.}
 }
-set driven_scan_inputs {}
-foreach tile {00 02 04 06 08 10 12 14} {
-    foreach bit {0 1 2 3} {
-        lappend driven_scan_inputs "u_tile_$tile/scan_in\[$bit\]"
-    }
-}
-set driven_scan_text "\[get_pins {[join [lsort $driven_scan_inputs]]}\]"
-lappend reasons "set_false_path -setup -to \[list \[get_ports {scan_out\[*\]}\] $driven_scan_text\]" \
-    {The chain outputs carry nothing that the function reads, and a scan flop takes its scan input only while scan_en is high, so outside shift mode the scan outputs and the scan inputs that the top drives into the tiles keep their hold but not their setup.}
+lappend reasons {set_false_path -setup -from [get_ports {scan_in[*]}]} \
+    {A scan flop takes its scan input only while scan_en is high, and scan_en is held low outside shift mode, so the paths from the scan inputs keep their hold but not their setup.}
 
 # The chain inputs that the top drives into the tiles carry the tile's chain
 # budget as delays on the tile pins, one line for each bound.
