@@ -58,6 +58,20 @@ release run, both levels    065c232   SIGNOFF PASS x2  +36.1 ps  0      +10.1 ps
 800 ps, tile STA            be5cb49   setup fails      -63.3 ps  -6,254 +10.9 ps                     181 ends, SDC of 8c9fd85
 800 ps, top STA             be5cb49   setup fails      -52.7 ps  -8,959 +10.1 ps                     379 ends, SDC of 8c9fd85
 800 ps, flat                be5cb49   FLAT TIMING FAIL -63.3 ps         +9.0 ps                      3,261 ends, TNS -108.5 ns
+tile at 800 ps              8c9fd85   slack, sdc pass  +18.4 ps  0      +10.4 ps                     flow's repair, SLVT
+top at 800 ps               8c9fd85   slack fails      -18.7 ps         +9.3 ps                      scan_in[16] to tile 8
+top, scan pins by tiles     95c3987   electrical fails +21.1 ps         +5.8 ps                      sc_ready lost its buffer
+top, port nets kept         9b45f3d   slack pass       +22.3 ps         +8.2 ps                      before the chain budgets
+budgets 40 ps, raised view  a3a123e   census                                                         tile 390, top 2,535
+1.2 clean signoff, 1st      53d0689   stopped                                                        census on working build
+budgets 32 ps, view -8 ps   8250af2   census                                                         tile 158, top 2,791
+output by sign-off, pins    b434895   census                                                         tile 22, top 3,520
+no hold repair before tree  735f895   census                                                         top 2,742
+no margin after GRT         735f895   slack pass       +23.0 ps         +2.6 ps                      top 1,441 hold buffers
+budget cases, both levels   735f895   slack fails                                                    as they should
+1.2 clean signoff, 2nd      e9079fc   stopped                                                        flat segmentation fault
+1.2 clean signoff, 3rd      cc2dd96   stopped                                                        flat -143.8 ps, scan port
+1.2 clean make signoff      4334c57   SIGNOFF PASS x2  +18.4 ps  0      +7.2 ps   0         0        90 minutes, all checks
 =========================== ========= ================ ========= ====== ========= ========= ======== =======================
 
 Commits of the top's back-end runs are the one that holds the scripts in
@@ -90,3 +104,5 @@ Records
   ``make signoff`` run that it rests on
 * ``speed_grade_measure.rst``: release 1.1's layouts timed at 800 ps, with
   the failing endpoints by class
+* ``release_1_2.rst``: the 1.25 GHz grade, the chain budgets at both ends and
+  the clean ``make signoff`` run that release 1.2 rests on
