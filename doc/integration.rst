@@ -6,8 +6,8 @@ Abelia-SC is delivered as one hard macro, ``abelia_sc``, with the sixteen road
 tiles and the eight strip SRAMs inside it. This note gives what the chip needs
 to place, connect, clock, time, power and test it. Port behaviour is in
 *Abelia-SC interface* and the function in *Abelia-SC specification*. Every
-figure here comes from the clean build and sign-off run in the run record
-*Clean sign-off run*, at the commit named there.
+figure here comes from the clean build and sign-off run of release 1.2 at
+commit 4334c57, in the run record *Release 1.2*.
 
 Outline and pins
 ================
@@ -19,18 +19,25 @@ which covers the whole macro (see Power).
 ============= ====== ========================================================= =====
 Edge          Layer  Pins                                                      Count
 ============= ====== ========================================================= =====
-south         M5     ``cl_data`` (147 bits), ``cl_ready``, ``scan_en``,        173
-                     ``scan_in`` (23), ``clk``
-south         M7     ``cl_data`` (109 bits), ``cl_valid``, ``rst_n``,          128
-                     ``scan_in`` (17)
-north         M5     ``sc_data`` (43 bits), ``sc_ready``, ``scan_out`` (23)    67
-north         M7     ``sc_data`` (21 bits), ``sc_valid``, ``scan_out`` (17)    39
+south         M5     ``cl_data`` (146 bits), ``cl_ready``, ``rst_n``,          166
+                     ``scan_en``, ``scan_in`` (16), ``clk``
+south         M7     ``cl_data`` (110 bits), ``cl_valid``, ``scan_in`` (8)     119
+north         M5     ``sc_data`` (40 bits), ``sc_valid``, ``scan_in`` (11),    75
+                     ``scan_out`` (23)
+north         M7     ``sc_data`` (24 bits), ``sc_ready``, ``scan_in`` (5),     47
+                     ``scan_out`` (17)
 whole macro   M9     ``VDD`` and ``VSS`` straps                                2
 ============= ====== ========================================================= =====
 
 Clusters enter on the south edge, under the tile rows, and superclusters
 leave on the north edge, so the clustering partition sits south of the macro
-and the sorter north of it. The LEF abstract gives every pin's exact shape.
+and the sorter north of it. The scan inputs of the tile chains (``scan_in[0]``
+to ``scan_in[31]``, four for each pair of tiles) sit on the edge beside the
+tile that they enter: pairs 0 to 3 on the south edge under tiles 0, 2, 4 and
+6, pairs 4 to 7 on the north edge over tiles 8, 10, 12 and 14. The top's own
+chains (``scan_in[32]`` to ``scan_in[39]``) and every ``scan_out`` sit with
+the streams at the west column. The LEF abstract gives every pin's exact
+shape.
 
 Clock
 =====
@@ -48,16 +55,16 @@ both levels' netlists and parasitics:
 ====== ================== ======= ===================================
 Corner Pin to flop (ps)   Skew    Tiles' flops (ps)
 ====== ================== ======= ===================================
-SS     311.1 to 361.2     50.2 ps 324.9 to 345.2
-FF     200.7 to 226.9     26.2 ps 200.8 to 214.7
+SS     321.1 to 362.6     41.5 ps 326.1 to 339.8
+FF     200.1 to 224.4     24.3 ps 200.1 to 209.6
 ====== ================== ======= ===================================
 
 Both stay inside the 595 ps insertion cap and the 100 ps skew budget, so the
 chip's tree can balance the macro to the neighbouring partitions at 595 ps
-with at least 234 ps to spare at SS. The per-instance report gives the range
+with at least 232 ps to spare at SS. The per-instance report gives the range
 for each tile instance. For balancing, the macro behaves as one sink whose
 internal latency is the mean over the top's registers in the next table,
-about 346 ps at SS and 218 ps at FF.
+about 346 ps at SS and 215 ps at FF.
 
 Port budgets
 ============
@@ -70,9 +77,9 @@ The constraints take one register nearest that mean as the reference:
 Corner Mean arrival at the top's    Reference register, early and
        registers (ps)               late arrival (ps)
 ====== ============================ ===================================
-SS     346.3                        317.7 and 375.0
-TT     264.1                        243.3 and 284.9
-FF     217.7                        201.1 and 234.3
+SS     346.1                        319.1 and 373.2
+TT     262.2                        241.4 and 283.0
+FF     215.0                        198.4 and 231.6
 ====== ============================ ===================================
 
 At each interface the chip must meet these, with the clock edge taken as the
@@ -96,7 +103,15 @@ for each corner. Set ``abelia_sc_corner`` to SS, TT or FF before reading it (SS
 is the default). Read with the hand-off netlist, SPEF and Liberty, it gives
 sign-off's setup and hold slacks in both modes to 0.001 ps at every corner
 (run record *Hand-off SDC against sign-off*, sections Shift SDC with scan_en
-free and Release 1.1).
+free and Release 1.1, and run record *Release 1.2*).
+
+Besides the port budgets, both files put the tile's chain budget on the tile
+pins that the top drives, tile 0's satellite inputs and the even tiles' scan
+inputs, as output delays from 35 ps to half the period after the mean clock
+arrival. Inside the macro these take the place of the tile model's own checks
+on those pins, so that the top holds what it drives into a tile to the same
+35 ps that the tile's own chain inputs were signed off with. Outside shift
+mode the paths from the scan inputs keep their hold but not their setup.
 
 The functional file holds the 800 ps period at which the views are signed
 off. The hand-off also carries the functional SDC at the chip's clock,
@@ -118,6 +133,16 @@ functional run of its corner. A run passes only when
 * the worst setup slack is at least the 800 ps run's plus 88.8 ps, within
   0.001 ps.
 
+On the release build, the views gave these worst functional slacks (ps):
+
+====== =============== =============== ==============
+Corner Setup at 800 ps Setup at 888.8  Hold, both
+====== =============== =============== ==============
+SS     +23.5           +112.3          +25.2
+TT     +126.3          +215.1          +13.6
+FF     +177.4          +266.2          +7.2
+====== =============== =============== ==============
+
 Each run prints its worst setup and hold slack with the path.
 
 The shift SDC leaves ``scan_en`` free, where the block's own sign-off holds it
@@ -128,14 +153,15 @@ without a clock, 7,262 of the 9,188 register clock pins. Read the file as it
 is, and add no case analysis on ``scan_en`` for shift timing. With
 ``scan_en`` free, both inputs of every scan flop are timed at the 10 ns
 shift clock, and ``scan_en`` itself is timed against its 3 ns budget at
-every scan flop, clock gate and tile. Its slack is at least 5,313 ps for
-setup at SS and 18.7 ps for hold at FF. Sign-off never times ``scan_en``, so
-its shift setup figure at SS (6,152 ps) comes from the chain outputs, while
-the worst setup under the hand-off SDC is the one from ``scan_en``.
+every scan flop, clock gate and tile. Its slack is at least 5,516 ps for
+setup at SS and 26.2 ps for hold at FF. Sign-off never times ``scan_en``.
+Its shift setup figure at SS (1,599 ps) is the path from ``scan_in[15]`` to
+``u_tile_06/scan_in[3]``, which the tile's budget on the pin (half of the
+10 ns) leaves 1.6 ns behind the port's own 3 ns.
 
-Hold at the ports is at least +10.1 ps at FF against the top's mean. Against
-the mean over every flop of the macro, which is the reference that flat
-timing uses, the cluster inputs keep +9.0 ps (``cl_data[165]``).
+Hold at the input ports is at least +15.4 ps at FF against the top's mean
+(``cl_data[8]``). Flat timing, which counts from the mean over every flop of
+the macro, finds no hold path at FF under +7.2 ps.
 
 Reset
 =====
@@ -232,16 +258,16 @@ alone).
 ============ ============ ============ ============ ==========================
 Rail         Top          Tile         Sum          Limit
 ============ ============ ============ ============ ==========================
-VDD          1.30%        0.31%        1.61%        2.5% of 0.7 V
-VSS          1.46%        0.29%        1.75%        2.5% of 0.7 V
+VDD          1.40%        0.39%        1.79%        2.5% of 0.7 V
+VSS          1.57%        0.37%        1.93%        2.5% of 0.7 V
 ============ ============ ============ ============ ==========================
 
 The limit is shared as 1.7% for the top, from the bumps to the tile pins, and
 0.8% inside a tile. Sign-off counted each SRAM at its Liberty power plus
 3 mW, about 9.2 mW in all, against the requirement's 3 mW, so the SRAM share
-of the drop is pessimistic. The macro draws 122.5 mW at TT under the
+of the drop is pessimistic. The macro draws 134.4 mW at TT, at 800 ps, under the
 testbench's sustained workload run (``test=workload``), of which the sixteen
-tiles and eight SRAMs draw 113.9 mW.
+tiles and eight SRAMs draw 124.5 mW.
 
 Views and what they rest on
 ===========================
@@ -277,7 +303,7 @@ driver into every arc.
 Timing at the top rests on the tile's Liberty views and on the SRAM's
 typical-only view (with twice the derate), so the top's slacks are estimates.
 Flat timing removes the first of these and gives the per-instance figures
-(accumulate loop +37.8 ps at SS in every tile). The SRAM's power is an
+(accumulate loop +22.2 ps at SS in every tile). The SRAM's power is an
 estimate for the same reason.
 
 Not checked
