@@ -2,6 +2,82 @@
 Abelia-SC releases
 ==================
 
+Release 1.2
+===========
+
+Release 1.2 is a 1.25 GHz speed grade of release 1.1: the same function,
+testbench and outlines, signed off with a functional period of 800 ps at SS
+where release 1.1 had 888.8 ps. The chip runs the block at 888.8 ps, where
+every functional path has 88.8 ps more. The RTL is unchanged (frozen at
+commit 8f2e1e0). The figures come from one clean ``make signoff`` at commit
+4334c57, recorded in the run record *Release 1.2*. Sign-off's release run passed at both levels on that run's build: 28 checks
+at the tile, at commit 4334c57 with the run's own ``runs/signoff.csv``, which
+commit 332be8b records, and 30 at the top, at commit 332be8b (run record
+*Release 1.2*, section Release run).
+
+Release 1.1 is the build of commit be5cb49. To rebuild it, check out that
+commit into a fresh clone, link ``build/`` to an empty folder and run ``make
+signoff``.
+
+Changes
+-------
+
+* The functional period is 800 ps at both levels, and the tile's chain
+  budgets follow at half of it. The design descriptions' ``target_ns``
+  states the grade, which sign-off's ``sdc`` check holds.
+* Each tile pair's scan inputs sit on the die edge beside the even tile that
+  they enter. Outside shift mode the paths from the scan inputs keep their
+  hold but not their setup, since a scan flop takes its scan input only
+  while ``scan_en`` is high.
+* The tile's chain outputs must change no earlier than 32 ps after its mean
+  clock arrival, plus the 8 ps of hold uncertainty, and the top puts the
+  tile's chain-input budget on the tile pins that it drives. Each level's
+  sign-off holds its end, and flat timing checks every chain input.
+* The top keeps its data ports' nets from the repair after placement on,
+  repairs hold only once the clock tree is built, and keeps no hold margin
+  after global routing.
+* ``make views`` writes the scan chains of both levels as DEF ``SCANCHAINS``
+  and as tables, and the functional SDC at 888.8 ps, which ``make
+  handoff-timing`` checks against the 800 ps runs.
+
+Targets and results
+-------------------
+
+================================= =========================== ========================== ==========================
+Target                            Required                    Release 1.1 (888.8 ps)     Release 1.2 (800 ps)
+================================= =========================== ========================== ==========================
+Sign-off                          SIGNOFF PASS at both levels PASS, 27 and 29 checks     PASS, 27 and 29 checks
+Setup at SS, tile / top / flat    met at the period           +25.5 / +36.1 / +25.5 ps   +18.4 / +23.5 / +18.4 ps
+Hold at FF, tile / top / flat     met                         +10.9 / +10.1 / +9.0 ps    +10.4 / +7.2 / +7.2 ps
+Accumulate loop at SS, every tile one cycle                   +37.8 ps                   +22.2 ps
+Hold buffers, tile / top / block  150 / 2,500 / 5,000 at most 30 / 2,239 / 2,719         22 / 2,222 / 2,574
+Cells synthesized, tile / top     21,000 / 34,000 at most     10,177 / 21,266            10,683 / 21,783
+Cell area, tile / top                                         1,708.7 / 5,434.7 um2      1,756.9 / 5,506.0 um2
+Utilization after repair, tile    58% at the floorplan        61.5%                      63.2%
+Power at TT, tile / top                                       2.519 / 122.5 mW           2.847 / 134.4 mW
+Leakage at TT, tile / top                                     0.0130 / 1.055 mW          0.0186 / 1.056 mW
+Energy per cycle, tile / top                                  2.239 / 108.9 pJ           2.278 / 107.5 pJ
+Scan shift setup, tile / top      100 MHz                     +4.66 / +6.15 ns           +4.68 / +1.60 ns
+Clock insertion, SS / FF          595 ps at most              361.2 / 226.9 ps           362.6 / 224.4 ps
+Clock skew, SS / FF               100 ps at most              50.2 / 26.2 ps             41.5 / 24.3 ps
+Throughput / latency              48 / 180 cycles             48 / 167 cycles            48 / 167 cycles
+SLVT share, tile / top            32% at most                 7.5% / 3.8%                10.4% / 4.2%
+Static IR drop, VDD / VSS         2.5% per rail               1.61% / 1.75%              1.79% / 1.93%
+Outline, tile / top               2,950 / 83,000 um2          2,944 / 82,534 um2         2,944 / 82,534 um2
+================================= =========================== ========================== ==========================
+
+Energy per cycle is the power at TT times the period. The top's power
+counts its eight SRAMs and sixteen tiles.
+
+Known limits
+------------
+
+* Timing at the top rests on the tile's Liberty views and the SRAM's
+  typical-only view, so the top's slacks are estimates; flat timing confirms
+  the tile's part.
+* Power rose with the clock. Per cycle the energy is close to release
+  1.1's, as the table shows.
+
 Release 1.1
 ===========
 
