@@ -248,6 +248,40 @@ Energy per cycle is power at TT times the period. It is within 2% of release
 rose from 7.5% to 10.4%, as the repair used more SLVT cells at the shorter
 period, and stays far below 32%.
 
+Per instance
+------------
+
+Flat timing's per-instance report of the clean run
+(``build/checks/flat_timing/instances_SS.csv`` and ``instances_FF.csv``,
+handed off as ``flat_instances_*.csv``), in ps. Insertion is the range over
+the instance's flops, and the chain input is the earliest arrival after the
+instance's mean early clock at FF, against its 35 ps budget:
+
+========= ======== ======== ================ ================ =========== ===========
+Instance  Loop, SS Loop, FF Insertion, SS    Insertion, FF    Input hold  Chain input
+========= ======== ======== ================ ================ =========== ===========
+u_tile_00 +22.2    +354.5   327.9 to 339.6   201.7 to 209.5   +73.1       81.9
+u_tile_01 +22.2    +354.5   327.9 to 339.6   201.7 to 209.5   +47.1       54.9
+u_tile_02 +22.2    +354.5   328.1 to 339.8   201.8 to 209.6   +44.4       54.8
+u_tile_03 +22.2    +354.5   328.0 to 339.6   201.7 to 209.5   +47.2       55.1
+u_tile_04 +22.2    +354.5   326.5 to 338.2   200.6 to 208.4   +42.1       56.0
+u_tile_05 +22.2    +354.5   326.6 to 338.3   200.6 to 208.4   +47.1       55.0
+u_tile_06 +22.2    +354.5   326.2 to 337.9   200.2 to 208.0   +45.0       55.3
+u_tile_07 +22.2    +354.5   326.1 to 337.8   200.1 to 207.9   +47.2       55.0
+u_tile_08 +22.2    +354.5   326.1 to 337.8   200.2 to 208.0   +55.6       58.6
+u_tile_09 +22.2    +354.5   326.2 to 337.9   200.3 to 208.1   +47.0       54.9
+u_tile_10 +22.2    +354.5   326.7 to 338.4   200.6 to 208.4   +44.1       54.7
+u_tile_11 +22.2    +354.5   326.6 to 338.3   200.6 to 208.4   +47.0       55.0
+u_tile_12 +22.2    +354.5   328.0 to 339.7   201.7 to 209.5   +39.8       54.0
+u_tile_13 +22.2    +354.5   328.1 to 339.8   201.8 to 209.6   +46.9       54.9
+u_tile_14 +22.2    +354.5   327.9 to 339.6   201.7 to 209.5   +44.6       55.1
+u_tile_15 +22.2    +354.5   327.9 to 339.6   201.7 to 209.5   +47.0       55.0
+========= ======== ======== ================ ================ =========== ===========
+
+Every row passes. Tile 0's earliest chain input comes from the top's
+streamer, behind a hold buffer, and every other instance's from its
+neighbouring tile.
+
 Hand-off
 --------
 
