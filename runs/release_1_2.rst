@@ -211,6 +211,7 @@ Cells synthesized, tile / top         10,177 / 21,266        10,683 / 21,783
 Cells placed, tile / top              11,358 / 31,211        11,879 / 31,863
 Cell area, tile / top (um2)           1,708.7 / 5,434.7      1,756.9 / 5,506.0
 Utilization, tile, floorplan / final  58% / 61.5%            58% / 63.2%
+Utilization, top, final               68.7%                  68.7%
 Power at TT, tile / top (mW)          2.519 / 122.5          2.847 / 134.4
 Leakage at TT, tile / top (mW)        0.0130 / 1.055         0.0186 / 1.056
 Energy per cycle, tile / top (pJ)     2.239 / 108.9          2.278 / 107.5
