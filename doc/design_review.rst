@@ -119,11 +119,10 @@ were fixed in release 1.2:
 Failing case                                     Severity  Fix                                              Covered by
 ================================================ ========= ================================================ ==============================================
 The chain budgets are held at the receiving end  moderate  The tile's chain outputs change no earlier than   Sign-off ``slack`` at each level, and flat
-only. The tile's chain outputs have a minimum              40 ps after its mean clock arrival. The tile's   timing's per-instance report; each level
-output delay of 0 ps, and nothing at the top               timing view raises the hold constraint of each   fails once on a case that falls short
-aims at 35 ps into the chain inputs that it                chain input to the mean insertion plus 35 ps,    (``tests/cases/budgets``, record
-drives                                                     so the top's hold check and repair hold what it  *Release 1.2*)
-                                                           drives into a tile to that budget
+only. The tile's chain outputs have a minimum              32 ps after its mean clock arrival, plus the     timing's per-instance report; each level
+output delay of 0 ps, and nothing at the top               8 ps of hold uncertainty. The top sets the       fails once on a case that falls short
+aims at 35 ps into the chain inputs that it                tile's chain budget, from 35 ps to half the      (``tests/cases/budgets``, record
+drives                                                     period, on the tile pins that it drives          *Release 1.2*)
 The Release 1.0 review table gives the tile's    minor     The table gives 35 ps                            This document
 chain-input budget as 40 ps, and the constraint
 is 35 ps
