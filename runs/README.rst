@@ -69,9 +69,17 @@ output by sign-off, pins    b434895   census                                    
 no hold repair before tree  735f895   census                                                         top 2,742
 no margin after GRT         735f895   slack pass       +23.0 ps         +2.6 ps                      top 1,441 hold buffers
 budget cases, both levels   735f895   slack fails                                                    as they should
+flat, delays on tile pins   e9079fc   timer crash                                                    segmentation fault
 1.2 clean signoff, 2nd      e9079fc   stopped                                                        flat segmentation fault
+flat, pins guarded          cc2dd96   FLAT TIMING FAIL -143.8 ps                                     SS run, from a scan port
 1.2 clean signoff, 3rd      cc2dd96   stopped                                                        flat -143.8 ps, scan port
+flat, scan ports excepted   4334c57   FLAT TIMING PASS +18.4 ps                                      SS run, working build
+clock entry 0.79 in toml    a758a63   sdc, no period                                                 limits' entry binds first
+target_ns 0.79              a758a63   sdc fails                                                      target/clk, as it should
 1.2 clean make signoff      4334c57   SIGNOFF PASS x2  +18.4 ps  0      +7.2 ps   0         0        90 minutes, all checks
+hand-off SDC, release 1.2   332be8b   timing matches   +23.5 ps         +7.2 ps                      9 runs, 888.8 ps +88.8 ps
+release run, tile           4334c57   SIGNOFF PASS     +18.4 ps  0      +10.4 ps  0         0        ``--release``, 28 checks
+release run, top            332be8b   SIGNOFF PASS     +23.5 ps  0      +7.2 ps   0         0        ``--release``, 30 checks
 =========================== ========= ================ ========= ====== ========= ========= ======== =======================
 
 Commits of the top's back-end runs are the one that holds the scripts in
