@@ -86,8 +86,10 @@ What changed since release 1.1 ([runs/release_1_2.rst](runs/release_1_2.rst)):
 
 Power at TT rose with the clock: the tile from 2.519 to 2.847 mW and the top
 from 122.5 to 134.4 mW; per cycle, the tile's energy went from 2.239 to
-2.278 pJ and the top's from 108.9 to 107.5 pJ. Nothing is open:
-`signoff/pending` holds no row.
+2.278 pJ and the top's from 108.9 to 107.5 pJ. The findings of the review of
+release 1.1 are closed ([doc/design_review.rst](doc/design_review.rst),
+Release 1.1 review). Nothing is open: `signoff/pending` holds no row, and no
+check fails.
 
 Left as they are, and listed so that they are not lost: the top carries 2,222 hold buffers, 410
 on scan hops between clock leaves, 450 behind its input ports (whose 0 ps
