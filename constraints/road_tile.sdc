@@ -78,19 +78,12 @@ set_input_delay {*}$outside -min $chain_input_min $chain_inputs
 # arrivals (the top's clock report gave at most 1.5 ps between neighbouring
 # port registers on the build of commit be5cb49), with no credit for the
 # channel wire. The negative minimum output delay makes this the output's
-# hold check.
-# The flow keeps a minimum of 0, because its hold repair pads every endpoint
-# that meets hold narrowly: with the budget, it put 155 hold buffers behind
-# the outputs at 800 ps, 147 of them on outputs that met the budget already.
-# The outputs meet it without repair, and sign-off holds it.
+# hold check. The flow repairs against it as well, and keeps no hold margin
+# after global routing, where a margin padded the outputs that met it.
 set chain_output_min 32
 set chain_outputs [get_ports {sat_out_* res_out_* scan_out*}]
 set_output_delay {*}$outside -max $half $chain_outputs
-if {$mode eq "flow"} {
-    set_output_delay {*}$outside -min 0 $chain_outputs
-} else {
-    set_output_delay {*}$outside -min [expr {-$chain_output_min}] $chain_outputs
-}
+set_output_delay {*}$outside -min [expr {-$chain_output_min}] $chain_outputs
 
 # Reset and scan enable
 set control_inputs [get_ports {rst_n scan_en}]

@@ -60,6 +60,7 @@ export POST_CTS_TCL = $(TILE_FLOW_DIR)/post_cts.tcl
 export TILE_SDC_FILE = $(SDC_FILE)
 
 # Repair
-# A little hold slack is kept at FF, since hold inside a tile reads a few ps
-# worse in flat timing across the top than in the tile alone.
+# The repair after the clock tree keeps a little hold slack at FF, since hold
+# inside a tile reads a few ps worse in flat timing across the top than in the
+# tile alone. The repair after global routing keeps none (road_tile.mk).
 export HOLD_SLACK_MARGIN = 5

@@ -34,8 +34,8 @@ foreach lib [[ord::get_db] getLibs] {
 }
 
 # The layout is changed only where setup or hold fails. Repair also pads ends
-# that meet hold narrowly, which would touch hundreds of nets for nothing, so
-# the hold margin here is zero.
+# that meet hold narrowly, the chain outputs among them, unless the hold margin
+# is below zero. The margin is therefore just under zero.
 if {[worst_slack -max] >= 0 && [worst_slack -min] >= 0} {
     utl::info FLW 920 "ECO: setup and hold are met, the routed tile is kept as it is"
 } else {
@@ -49,7 +49,7 @@ if {[worst_slack -max] >= 0 && [worst_slack -min] >= 0} {
     # Repair
     remove_fillers
     global_route -start_incremental
-    repair_timing -setup_margin 0 -hold_margin 0
+    repair_timing -setup_margin 0 -hold_margin -0.1
     detailed_placement
     check_placement
 

@@ -100,9 +100,12 @@ tile-clock-report: $(TILE_GDS)
 
 tile-route: $(TILE_ROUTED)
 
+# The repair after global routing keeps no hold margin. With the chain
+# outputs' budget and a 5 ps margin it put 147 hold buffers behind outputs
+# that met the budget already.
 $(TILE_ROUTED): $(TILE_CTS)
 	rm -f $(TILE_RESULTS)/5_* $(TILE_RESULTS)/6_*
-	$(TILE_FLOW) route
+	$(TILE_FLOW) HOLD_SLACK_MARGIN=-0.1 route
 
 tile-final: $(TILE_GDS)
 
