@@ -1,5 +1,10 @@
 # Before the repair after placement
 
+# Cells kept out
+# The stock flow reads its list of cells kept out of repair in some stages
+# only, and this repair took up to 85 flops to SLVT without it.
+set_dont_use $::env(DONT_USE_CELLS)
+
 # Port nets kept as they are
 # Timing repair after placement may rebuild the logic behind a port buffer
 # and drop the buffer (sc_ready lost its own at 800 ps), while sign-off wants

@@ -26,6 +26,11 @@ foreach inst [$block getInsts] {
         }
         continue
     }
+    # The floorplan's repair runs without the flow's list of cells kept out
+    # and may take a flop to SLVT, which the leakage plan keeps to LVT and RVT.
+    if {$threshold eq "SL"} {
+        set threshold L
+    }
     set master [$db findMaster SDFHx${size}_ASAP7_75t_$threshold]
     if {$master eq "NULL"} {
         utl::error FLW 902 "no scan twin for $name"
