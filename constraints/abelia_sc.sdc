@@ -75,25 +75,43 @@ if {$mode eq "shift"} {
 # Chain inputs that the top drives
 # The satellite chain enters tile 0 from the streamer, and each pair's scan
 # chain enters its even tile from a scan input. A tile is signed off with its
-# chain inputs arriving between its chain-input minimum (35 ps, in the tile's
-# constraints) and half the period after the mean clock arrival, and its
-# model's hold constraint asks for less than that minimum. The same budget is
-# set here on these pins, where it takes the place of the model's checks. The
-# top's registers' mean arrival stands for the tile's, which lies a few ps
-# earlier, so the minimum is held with that much to spare. Flat timing checks
-# every chain input against the tile's own mean.
+# chain inputs arriving between its chain-input minimum (35 ps after the
+# tile's mean clock arrival, in the tile's constraints) and half the period,
+# and its model's hold constraint asks for less than that minimum. The same
+# budget is set here on these pins, where it takes the place of the model's
+# checks. Both ends count from the receiving tile's clock pin plus the tile's own
+# mean insertion behind that pin, which the tile's sign-off measures at each
+# corner (tile build of commit e374528). The hold check adds the
+# 8 ps of hold uncertainty, which the tile's own check adds again inside, so
+# that is taken off as for the tile's chain outputs. The flow loads both
+# corners at once and takes the fast corner's insertion, where hold binds.
 # Flat timing reads the tiles' own netlists, where these are a module's pins
-# that take no delay, and checks the budget against each tile's registers.
+# that take no delay, and checks every chain input against its own tile's
+# mean.
 set tile_chain_input_min 35
 set tile_half [expr {$period / 2}]
-set driven_scan_inputs {}
+set tile_insertion [dict create slow 175.8 typical 128.9 fast 102.6]
+set role fast
+if {[info exists ::env(SIGNOFF_ROLE)]} {
+    set role $::env(SIGNOFF_ROLE)
+}
+if {[info exists SIGNOFF_ROLE]} {
+    set role $SIGNOFF_ROLE
+}
+set driven_chain_input_max [expr {$tile_half - [dict get $tile_insertion $role]}]
+set driven_chain_input_min [expr {$tile_chain_input_min - 8 + [dict get $tile_insertion $role]}]
 set driven_chain_inputs {}
 if {![get_property [get_cells u_tile_00] is_hierarchical]} {
-    set driven_scan_inputs [get_pins {u_tile_00/scan_in* u_tile_02/scan_in* u_tile_04/scan_in* u_tile_06/scan_in*
-        u_tile_08/scan_in* u_tile_10/scan_in* u_tile_12/scan_in* u_tile_14/scan_in*}]
-    set driven_chain_inputs [concat [get_pins u_tile_00/sat_in_*] $driven_scan_inputs]
-    set_output_delay {*}$outside -max $tile_half $driven_chain_inputs
-    set_output_delay {*}$outside -min [expr {-$tile_chain_input_min}] $driven_chain_inputs
+    foreach tile {00 02 04 06 08 10 12 14} {
+        set pins [get_pins u_tile_$tile/scan_in*]
+        if {$tile eq "00"} {
+            set pins [concat [get_pins u_tile_00/sat_in_*] $pins]
+        }
+        set receiving [list -clock clk -reference_pin [get_pins u_tile_$tile/clk]]
+        set_output_delay {*}$receiving -max $driven_chain_input_max $pins
+        set_output_delay {*}$receiving -min [expr {-$driven_chain_input_min}] $pins
+        set driven_chain_inputs [concat $driven_chain_inputs $pins]
+    }
 }
 
 # A scan input of a tile pair comes from a top scan port, whose own budget
