@@ -90,6 +90,9 @@ export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(TOP_FLOW_DIR)/port_buffers.tcl
 # this stage, so the constraints travel under a name of their own.
 export PRE_CTS_TCL = $(TOP_FLOW_DIR)/clock_tree.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
+# Levels of the register tree between an SRAM's clock and the leaf buffers
+# (post_cts.tcl)
+export TOP_SRAM_CLOCK_LEAD = 2
 export POST_CTS_TCL = $(TOP_FLOW_DIR)/post_cts.tcl
 export TOP_SDC_FILE = $(SDC_FILE)
 export MIN_CLK_ROUTING_LAYER = M6

@@ -4,9 +4,18 @@ set block [ord::get_db_block]
 
 # SRAM clocks
 # Each SRAM's two clock pins (25 fF each) get a buffer of their own beside
-# them. It hangs on the net above the nearest leaf buffer whose clock comes
-# through buffers alone from the tap, so it stands level with that leaf, and
-# no clock gate stands between the SRAM and the clock.
+# them, on a net of the register tree whose clock comes through buffers
+# alone from the tap, so no clock gate stands between the SRAM and the
+# clock. The SRAM asks its inputs to hold for 50 ps after its clock, while
+# its drivers switch about 25 ps after theirs at FF, so the SRAM clocks
+# TOP_SRAM_CLOCK_LEAD levels of the tree ahead of the leaf buffers, at about
+# 22 ps a level at FF and 33 at SS. Its read paths gain what its input paths
+# lose. The buffer hangs above the leaf buffer nearest the SRAM. Its wire
+# slows the registers below the net that it hangs on by a few ps. Taking the
+# nearest driver of such a net instead put all eight SRAMs on one net, and
+# the top's mean clock arrival 13 ps later at FF; a branch of their own from
+# the trunk, with its buffers and 300 um of wire, clocked them 30 ps after
+# the registers at FF.
 proc ungated {net} {
     while {[$net getName] ne "clock_logic"} {
         set driver [$net getFirstOutput]
@@ -18,7 +27,7 @@ proc ungated {net} {
     return 1
 }
 
-set leaves {}
+set taps {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {![$master isSequential] || [$master isBlock] || [string match ICG* [$master getName]]} {
@@ -33,13 +42,18 @@ foreach inst [$block getInsts] {
         continue
     }
     set leaf [$driver getInst]
-    if {[dict exists $leaves [$leaf getName]] || ![string match BUF* [[$leaf getMaster] getName]]} {
+    if {![string match BUF* [[$leaf getMaster] getName]]} {
         continue
     }
-    set parent [[$leaf findITerm A] getNet]
-    if {[ungated $parent]} {
-        lassign [$leaf getLocation] x y
-        dict set leaves [$leaf getName] [list $x $y $parent]
+    set net [[$leaf findITerm A] getNet]
+    if {![ungated $net]} {
+        continue
+    }
+    for {set level 0} {$level < $::env(TOP_SRAM_CLOCK_LEAD) && [$net getName] ne "clock_logic"} {incr level} {
+        set net [[[[$net getFirstOutput] getInst] findITerm A] getNet]
+    }
+    if {[$net getName] ne "clock_logic"} {
+        dict set taps [$leaf getName] [concat $net [$leaf getLocation]]
     }
 }
 
@@ -54,27 +68,30 @@ foreach inst [$block getInsts] {
     lassign [[lindex $pins 0] getAvgXY] found pin_x pin_y
     set best ""
     set best_distance 1e12
-    foreach {name leaf} $leaves {
-        lassign $leaf x y parent
+    foreach {name tap} $taps {
+        lassign $tap net x y
         set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
         if {$distance < $best_distance} {
             set best_distance $distance
-            set best $parent
+            set best $name
         }
     }
+    set tap_net [lindex [dict get $taps $best] 0]
     set base [string map {. _} [$inst getName]]
     set net [odb::dbNet_create $block ${base}_clock]
     set buffer [odb::dbInst_create $block $buffer_master ${base}_clock_buffer]
     $buffer setLocation [expr {$pin_x + round(0.5 * $dbu)}] [expr {$pin_y - [$buffer_master getHeight]}]
     $buffer setPlacementStatus PLACED
-    [$buffer findITerm A] connect $best
+    [$buffer findITerm A] connect $tap_net
     [$buffer findITerm Y] connect $net
     foreach iterm $pins {
         $iterm connect $net
         incr joined
     }
+    utl::info FLW 938 "[$inst getName] clocked from [$tap_net getName], above $best [format %.1f [expr {$best_distance / double($dbu)}]] um away"
 }
-utl::info FLW 934 "$joined SRAM clock pins joined to the register tree"
+utl::info FLW 934 "$joined SRAM clock pins joined to the register tree, $::env(TOP_SRAM_CLOCK_LEAD) levels above the leaves"
+
 detailed_placement
 
 # Constraints again
