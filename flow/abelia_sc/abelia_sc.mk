@@ -142,9 +142,13 @@ top-routed-picture:
 # under zero, so that ends which already meet hold get no more buffers, and
 # the inputs' hold is repaired against a mean clock arrival 15 ps earlier than
 # this level's own (eco.tcl), since flat timing finds the mean over every flop
-# of the block 10.7 ps earlier at FF.
+# of the block 10.7 ps earlier at FF. Hold buffers with at least
+# TOP_ECO_HOLD_KEEP ps of hold to spare without their own delay are taken
+# out first, and setup keeps TOP_ECO_SETUP_MARGIN ps in hand.
 TOP_ECO_RESULTS = $(TOP_BUILD)/flow/results/asap7/abelia_sc/eco
 TOP_ECO_INPUT_HOLD_MARGIN = 15
+TOP_ECO_HOLD_KEEP = 5
+TOP_ECO_SETUP_MARGIN = 10
 TOP_SIGNED_ODB = $(TOP_ECO_RESULTS)/6_final.odb
 TOP_SIGNED_SPEF = $(TOP_ECO_RESULTS)/6_final.spef
 TOP_SIGNED_DEF = $(TOP_ECO)/abelia_sc_eco.def
@@ -155,7 +159,7 @@ top-eco:
 	$(TOP_ENV) ECO_INPUT=$(TOP_FINAL) ECO_SPEF=$(TOP_RESULTS)/6_final.spef ECO_DIR=$(TOP_ECO) \
 		ECO_DRC_REPORT=$(TOP_BUILD)/flow/reports/asap7/abelia_sc/base/5_route_drc.rpt \
 		ECO_DONT_USE="$(KIT_FLOW_DONT_USE)" HOLD_SLACK_MARGIN=-0.1 \
-		ECO_INPUT_HOLD_MARGIN=$(TOP_ECO_INPUT_HOLD_MARGIN) \
+		ECO_INPUT_HOLD_MARGIN=$(TOP_ECO_INPUT_HOLD_MARGIN) ECO_HOLD_KEEP=$(TOP_ECO_HOLD_KEEP) ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) \
 		$(call run_layout,flow/abelia_sc/eco.tcl,$(TOP_ECO)/eco.log)
 	grep -E 'worst slack|FLW-095|RSZ-00|violations' $(TOP_ECO)/eco.log | tail -12
 	cp $(TOP_ECO)/abelia_sc_eco.odb $(TOP_ECO_RESULTS)/6_1_fill.odb

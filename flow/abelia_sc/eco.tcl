@@ -40,13 +40,45 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-# Repair
-# Unchanged cells are locked while the new ones are legalized, so that only
-# new and resized cells move.
+# Hold buffers that hold no longer needs
+# The repair after the clock tree pads ends that miss hold at that moment,
+# and the sizing and wires that follow leave some of those buffers with more
+# hold in hand than their own delay. A buffer goes when the hold slack
+# through it, less its own delay, stays ECO_HOLD_KEEP ps or more, taken one
+# at a time so that each sees the ones before it. The repair below puts back
+# what the wires ask for after all. The nets on both sides are routed again.
 remove_fillers
 global_route -start_incremental
+set removed_nets {}
+set removed 0
+foreach name [lsort [lmap inst [$block getInsts] { $inst getName }]] {
+    if {![regexp {^hold\d+$} $name]} {
+        continue
+    }
+    set input [get_pins $name/A]
+    set output [get_pins $name/Y]
+    set delay [expr {max([get_property $output arrival_min_rise] - [get_property $input arrival_min_rise],
+        [get_property $output arrival_min_fall] - [get_property $input arrival_min_fall])}]
+    if {[get_property $output slack_min] - $delay < $::env(ECO_HOLD_KEEP)} {
+        continue
+    }
+    set inst [$block findInst $name]
+    set nets [list [[[$inst findITerm A] getNet] getName] [[[$inst findITerm Y] getNet] getName]]
+    remove_buffers [get_cells $name]
+    if {[$block findInst $name] eq "NULL"} {
+        lappend removed_nets {*}$nets
+        incr removed
+    }
+}
+utl::info FLW 953 "ECO: $removed hold buffers taken out"
+
+# Repair
+# Setup keeps ECO_SETUP_MARGIN ps in hand, since the final extraction read
+# up to 16 ps less setup than this repair's wires. Unchanged cells are
+# locked while the new ones are legalized, so that only new and resized
+# cells move.
 repair_design
-repair_timing -setup_margin 0 -hold_margin $::env(HOLD_SLACK_MARGIN)
+repair_timing -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN)
 set locked {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -75,6 +107,12 @@ foreach inst [$block getInsts] {
         if {$net ne "NULL" && ![$net isSpecial]} {
             dict set touched [$net getName] $net
         }
+    }
+}
+foreach name $removed_nets {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+        dict set touched $name $net
     }
 }
 # Nets that the router's last report names are routed again as well
