@@ -15,7 +15,7 @@ include flow/abelia_sc/abelia_sc.mk
 LEVELS = road_tile abelia_sc
 SIGNOFF = signoff
 
-.PHONY: all help bench cases place early floorplan-check floorplan-check-tile floorplan-check-top print-kit-lefs tile-views-placed checks hold-census views handoff-timing signoff doc-picture ci clean
+.PHONY: all help bench cases place early floorplan-check floorplan-check-tile floorplan-check-top print-kit-lefs tile-views-placed checks hold-census boundary-slack views handoff-timing signoff doc-picture ci clean
 
 all: place
 
@@ -27,6 +27,7 @@ help:
 	@echo "make floorplan-check  floorplan and scan targets of the placed levels"
 	@echo "make signoff          every level to GDS, then the whole sign-off"
 	@echo "make hold-census      hold buffers by class in both routed netlists"
+	@echo "make boundary-slack   slack on both sides of the top's clock boundaries"
 	@echo "make ci               what CI runs"
 
 # Reference model and cases
@@ -100,6 +101,15 @@ hold-census:
 	mkdir -p $(CHECKS_DIR)
 	set -o pipefail; TILE_VIEWS=$(TILE_VIEWS) python3 scripts/hold_census.py --csv $(CHECKS_DIR)/hold_census.csv \
 		road_tile=$(TILE_RESULTS)/6_final.v abelia_sc=$(TOP_ECO)/abelia_sc_eco.v | tee $(CHECKS_DIR)/hold_census.txt
+
+# Setup and hold on both sides of the SRAM, input-port and chain-driver
+# boundaries of the signed-off top, with the clock arrivals on each side
+boundary-slack:
+	mkdir -p $(CHECKS_DIR)
+	set -o pipefail; for corner in SS FF; do \
+		BOUNDARY_CORNER=$$corner TILE_VIEWS=$(TILE_VIEWS) sta -threads 1 -no_splash -exit scripts/boundary_slack.tcl \
+			| tee $(CHECKS_DIR)/boundary_slack_$$corner.txt || exit 1; \
+	done
 
 # Hand-off views of the signed-off layouts
 # The top's come from its ECO stage, the layout that sign-off judges, and its
