@@ -80,6 +80,16 @@ target_ns 0.79              a758a63   sdc fails                                 
 hand-off SDC, release 1.2   332be8b   timing matches   +23.5 ps         +7.2 ps                      9 runs, 888.8 ps +88.8 ps
 release run, tile           4334c57   SIGNOFF PASS     +18.4 ps  0      +10.4 ps  0         0        ``--release``, 28 checks
 release run, top            332be8b   SIGNOFF PASS     +23.5 ps  0      +7.2 ps   0         0        ``--release``, 30 checks
+census, 735f895 rebuilt     735f895   census           +19.8 ps         +4.6 ps                      top 1,441, flow's slacks
+census, 4334c57 1st         4334c57   census           +11.6 ps         +7.0 ps                      top 2,222, as clean run
+census, 4334c57 2nd         4334c57   census           +11.6 ps         +7.0 ps                      top 2,222, same bytes
+census, 4334c57's SDC       735f895   census           +11.6 ps         +7.0 ps                      top 2,222, same bytes
+census, 735f895's SDC       4334c57   census           +19.8 ps         +4.6 ps                      top 1,441, same bytes
+census, 8a8fa08's SDC       735f895   census           +19.8 ps         +4.6 ps                      top 1,441, same bytes
+census, density 0.63        735f895   census           +12.5 ps         +4.9 ps                      top 1,746
+census, density 0.63        4334c57   census           +3.9 ps          +4.9 ps                      top 1,411
+census, density 0.61        735f895   census           +12.7 ps         +3.0 ps                      top 1,684
+census, density 0.61        4334c57   census           +13.5 ps         +6.3 ps                      top 1,833
 =========================== ========= ================ ========= ====== ========= ========= ======== =======================
 
 Commits of the top's back-end runs are the one that holds the scripts in
@@ -114,3 +124,5 @@ Records
   the failing endpoints by class
 * ``release_1_2.rst``: the 1.25 GHz grade, the chain budgets at both ends and
   the clean ``make signoff`` run that release 1.2 rests on
+* ``census_rise.rst``: why the top's hold buffers rose from 1,441 on the
+  working build of 735f895 to 2,222 in the clean run of 4334c57
