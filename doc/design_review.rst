@@ -131,3 +131,37 @@ so a chip's ATPG cannot read the chains                    of every chain for ea
                                                            database, checked against the chains traced      netlists, with a case of two flops swapped
                                                            from the netlist and the scan shift run
 ================================================ ========= ================================================ ==============================================
+
+Release 1.2 review
+==================
+
+Release 1.2 was read again for an area and power recovery of the top's hold
+buffers. The findings were fixed in release 1.3:
+
+================================================ ========= ================================================ ==============================================
+Failing case                                     Severity  Fix                                              Covered by
+================================================ ========= ================================================ ==============================================
+The tile's flow times its chain outputs against  moderate  One constraint for both: the flow times the 32   Tile sign-off slack (output_hold); hold
+0 ps and sign-off against 32 ps, so the flow               ps minimum, and its repair after global routing  census; record
+does not aim at what sign-off checks                       keeps no hold margin, which had padded the       *Tile chain outputs in the flow*
+                                                           outputs that already met it
+The top's minimum on the tile pins that it       moderate  The budget counts from the receiving tile's      Top sign-off slack; flat timing's per-instance
+drives counts from the top's mean, which the               clock pin plus the tile's mean insertion at each report; the top's budget case in
+constraints call a few ps after the tile's                 corner, as the tile's sign-off measures it       tests/cases/budgets; record
+                                                                                                            *Clock plan at the top's boundaries*
+The top has no clock plan at its SRAMs: their    moderate  Each SRAM's clock buffer hangs two levels of the Top clock report (SRAM clock pins against the
+clock pins arrive after their drivers, while the           register tree above the leaf nearest it, so the  registers); make boundary-slack; hold census;
+model asks for 50 ps of hold                               SRAMs clock ahead of their drivers               record
+                                                                                                            *Clock moves at the top's hold-buffer boundaries*
+The top's census rose by 781 between two builds  moderate  Explained: the scan-port exception changes eight Ten builds from scratch, each commit's census
+whose constraints differ by one exception, and             port buffers before the tree, and the repairs    repeated exactly; record
+no record explains it                                      after the tree and after global routing then     *Top hold buffers between two builds of release 1.2*
+                                                           decide the count
+The top has 5 flops or clock gates on SLVT,      minor     The scan swap takes the LVT twin of a flop that  slvt_share check; record *Release 1.3*
+which the leakage plan keeps off SLVT                      the floorplan's repair took to SLVT, and the
+                                                           repair after placement reads the list of cells
+                                                           kept out
+The chain-budget cases ran on a working build,   minor     Both cases ran on the release build, and the     tests/cases/budgets; specification, section
+and the specification's clocking paragraph                 clocking paragraph gives that build's figures    Clocking; record *Release 1.3*
+quotes an older build                                      and names its run
+================================================ ========= ================================================ ==============================================
