@@ -140,13 +140,15 @@ top-routed-picture:
 # as its own variant, merged with the tile's GDS; this is the layout that
 # sign-off judges and the hand-off views come from. The hold margin sits just
 # under zero, so that ends which already meet hold get no more buffers, and
-# the inputs' hold is repaired against a mean clock arrival 15 ps earlier than
+# the inputs' hold is repaired against a mean clock arrival 20 ps earlier than
 # this level's own (eco.tcl), since flat timing finds the mean over every flop
-# of the block 10.7 ps earlier at FF. Hold buffers with at least
+# of the block earlier at FF: by 10.7 ps in release 1.1, and by 17 ps once the
+# SRAM clocks hung on the register tree's upper nets, where the cluster
+# inputs missed hold by 0.5 ps in flat timing with 15. Hold buffers with at least
 # TOP_ECO_HOLD_KEEP ps of hold to spare without their own delay are taken
 # out first, and setup keeps TOP_ECO_SETUP_MARGIN ps in hand.
 TOP_ECO_RESULTS = $(TOP_BUILD)/flow/results/asap7/abelia_sc/eco
-TOP_ECO_INPUT_HOLD_MARGIN = 15
+TOP_ECO_INPUT_HOLD_MARGIN = 20
 TOP_ECO_HOLD_KEEP = 5
 TOP_ECO_SETUP_MARGIN = 10
 TOP_SIGNED_ODB = $(TOP_ECO_RESULTS)/6_final.odb

@@ -20,7 +20,7 @@ set_dont_use $::env(ECO_DONT_USE)
 # The constraints count the port budgets from the mean clock arrival at the
 # registers that this level sees, the top's own. Over every flop of the block,
 # the tiles' included, the mean lies earlier: at FF the cluster inputs have
-# 10.7 ps less hold in flat timing (scripts/flat_timing.tcl) than here. The
+# less hold in flat timing (scripts/flat_timing.tcl) than here. The
 # inputs' minimum delay is therefore taken ECO_INPUT_HOLD_MARGIN (ps) earlier
 # for this repair, so that their hold is met under either mean.
 if {[info exists ::env(ECO_INPUT_HOLD_MARGIN)] && $::env(ECO_INPUT_HOLD_MARGIN) ne ""} {
