@@ -1,4 +1,4 @@
-# Hand-off SDC of the top for each mode, with the port budgets' clock arrival written out per corner
+# Hand-off SDC of the top for each mode, with the clock arrivals that its budgets count from written out per corner
 #
 # Usage: HANDOFF_DIR=DIR [HANDOFF_MODE=func|shift] sta -no_splash -exit scripts/handoff_sdc.tcl
 #        tclsh scripts/handoff_sdc.tcl [DIR]
@@ -13,7 +13,7 @@ proc setting {name default} {
 set script [file normalize [info script]]
 set step [setting HANDOFF_STEP ""]
 set corners {SS TT FF}
-set tile_corner {SS slow TT typical FF fast}
+set roles {SS slow TT typical FF fast}
 
 set netlist [setting TOP_NETLIST build/handoff/abelia_sc.v]
 set project_sdc [setting TOP_SDC constraints/abelia_sc.sdc]
@@ -42,8 +42,8 @@ lappend reasons {set_false_path -setup -from [get_ports {scan_in[*]}]} \
     {A scan flop takes its scan input only while scan_en is high, and scan_en is held low outside shift mode, so the paths from the scan inputs keep their hold but not their setup.}
 
 # The chain inputs that the top drives into the tiles carry the tile's chain
-# budget as delays on the tile pins, one line for each bound.
-set chain_budget_reason {The chain inputs that the top drives into the tiles (tile 0's satellite inputs, the even tiles' scan inputs) carry the tile's chain budget, from its chain-input minimum to half the period after the mean clock arrival, in place of the tile model's checks.}
+# budget as delays on the tile pins, one line for each bound and tile.
+set chain_budget_reason {The chain inputs that the top drives into the tiles (tile 0's satellite inputs, the even tiles' scan inputs) carry the tile's chain budget, from its chain-input minimum to half the period after the tile's mean clock arrival, in place of the tile model's checks. They count from the receiving tile's clock pin, and the budget at each corner takes in the tile's mean insertion behind that pin.}
 proc chain_budget {line} {
     if {![regexp {^set_output_delay -clock \S+ -(min|max) .* \[get_pins \{([^\}]*)\}\]$} $line -> side names]} {
         return 0
@@ -81,9 +81,9 @@ proc fail {message} {
 # openroad links the netlist against the LEF views, which mark the tile and
 # the SRAM as blocks.
 proc load_design {corner} {
-    global platform tile_views tile_corner sram_lib sram_lef netlist
+    global platform tile_views roles sram_lib sram_lef netlist
     set kit_libs $platform/lib/NLDM
-    set name [dict get $tile_corner $corner]
+    set name [dict get $roles $corner]
     set libs {}
     foreach vt {LVT RVT SLVT} {
         foreach {group release} {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz SIMPLE 211120.lib.gz SEQ 220123.lib} {
@@ -129,10 +129,13 @@ proc record {command args} {
     return
 }
 
-proc held_constraints {file} {
-    global known
+proc write_held {file} {
     set_cmd_units -time ps -capacitance fF
     write_sdc -no_timestamp -digits 6 $file
+}
+
+proc read_held {file} {
+    global known
     set ::held {}
     set reader [interp create -safe]
     foreach {command kind} {get_ports port get_pins pin get_clocks clock get_lib_cells lib_cell get_cells cell get_nets net} {
@@ -147,6 +150,11 @@ proc held_constraints {file} {
     }
     interp delete $reader
     return $::held
+}
+
+proc held_constraints {file} {
+    write_held $file
+    read_held $file
 }
 
 # Splits the words of one command into its flags, flag values and the rest.
@@ -248,43 +256,25 @@ proc object_text {items} {
 
 # Measurement at one corner
 # The project's SDC runs in functional mode with the tree built, as in
-# sign-off. Its port delays name one register clock pin, whose early and
-# late rising arrival are the figures of this corner. Functional mode serves
-# both modes, since the tree is the same, and in shift mode the timer passes
-# no rising edge through a clock gate whose test enable the kit's library
-# sees held high, which would leave the gated registers out of the mean.
-proc measure {corner} {
-    global project_sdc spef
-    if {![file readable $spef($corner)]} {
-        fail "cannot read $spef($corner)"
+# sign-off, with the role of the corner. Its port delays name one register
+# clock pin, and the chain budgets on tile pins the clock pin of their own
+# tile. The early and late rising arrival at each of these pins are the
+# figures of this corner. Functional mode serves both modes, since the tree
+# is the same, and in shift mode the timer passes no rising edge through a
+# clock gate whose test enable the kit's library sees held high, which would
+# leave the gated registers out of the mean.
+proc instance_of {name} {
+    if {![regexp {^(.+)/[^/]+$} $name -> instance]} {
+        return ""
     }
-    load_design $corner
-    read_spef $spef($corner)
-    set ::clock_tree_built 1
-    read_sdc $project_sdc
-    set_propagated_clock [all_clocks]
+    return $instance
+}
 
-    set references {}
-    foreach constraint [held_constraints [setting HANDOFF_SCRATCH held.sdc]] {
-        set command [lindex $constraint 0]
-        if {$command ni {set_input_delay set_output_delay}} continue
-        lassign [parse [lrange $constraint 1 end] {-min -max -add_delay}] flags values rest
-        if {[dict exists $values -reference_pin]} {
-            set pin [lindex [objects [dict get $values -reference_pin]] 0 1]
-            set clock [lindex [objects [dict get $values -clock]] 0 1]
-            dict set references [list $pin $clock] 1
-        }
-    }
-    if {[dict size $references] != 1} {
-        fail "the port delays at $corner name [dict size $references] reference pins and clocks, not one"
-    }
-    lassign [lindex [dict keys $references] 0] name clock
+proc pin_arrival {name clock corner} {
     set pins [get_pins -quiet $name]
     if {[llength $pins] != 1} {
         fail "reference pin $name not found"
     }
-
-    sta::worst_slack_cmd max
     set vertex [lindex [[lindex $pins 0] vertices] 0]
     foreach side {min max} {
         set times {}
@@ -301,17 +291,110 @@ proc measure {corner} {
         }
         set arrival($side) [tcl::mathfunc::$side {*}$times]
     }
+    list $arrival(min) $arrival(max)
+}
+
+proc measure {corner} {
+    global project_sdc spef
+    if {![file readable $spef($corner)]} {
+        fail "cannot read $spef($corner)"
+    }
+    load_design $corner
+    read_spef $spef($corner)
+    set ::clock_tree_built 1
+    read_sdc $project_sdc
+    set_propagated_clock [all_clocks]
+
+    set references {}
+    set tiles {}
+    foreach constraint [held_constraints [setting HANDOFF_SCRATCH held.sdc]] {
+        set command [lindex $constraint 0]
+        if {$command ni {set_input_delay set_output_delay}} continue
+        lassign [parse [lrange $constraint 1 end] {-min -max -add_delay}] flags values rest
+        if {![dict exists $values -reference_pin]} continue
+        set pin [lindex [objects [dict get $values -reference_pin]] 0 1]
+        set clock [lindex [objects [dict get $values -clock]] 0 1]
+        set items [objects [lindex $rest 1]]
+        if {[lindex $items 0 0] eq "port"} {
+            dict set references [list $pin $clock] 1
+            continue
+        }
+        set instance [instance_of $pin]
+        foreach item $items {
+            if {[lindex $item 0] ne "pin" || [instance_of [lindex $item 1]] ne $instance} {
+                fail "the delay on [lindex $item 1] at $corner counts from $pin, not from a pin of its own instance"
+            }
+        }
+        dict set tiles $instance [list $pin $clock]
+    }
+    if {[dict size $references] != 1} {
+        fail "the port delays at $corner name [dict size $references] reference pins and clocks, not one"
+    }
+    lassign [lindex [dict keys $references] 0] name clock
+
+    sta::worst_slack_cmd max
+    lassign [pin_arrival $name $clock $corner] early late
+    set tile_arrivals {}
+    dict for {instance reference} $tiles {
+        lassign $reference pin tile_clock
+        lassign [pin_arrival $pin $tile_clock $corner] tile_early tile_late
+        dict set tile_arrivals $instance [dict create pin $pin early $tile_early late $tile_late]
+    }
     set mean [mean_clock_arrival $clock]
-    puts [list arrival $corner [dict create pin $name early $arrival(min) late $arrival(max) mean $mean]]
+    puts [list arrival $corner [dict create pin $name early $early late $late mean $mean tiles $tile_arrivals]]
+}
+
+# Held constraints of one mode at one corner
+# The chain budgets on tile pins change with the corner's role, so the
+# project's SDC is read once for each corner in each mode.
+proc keep_constraints {corner} {
+    global project_sdc
+    load_design $corner
+    set ::clock_tree_built 1
+    read_sdc $project_sdc
+    set_propagated_clock [all_clocks]
+    write_held $::env(HANDOFF_SCRATCH)
+}
+
+# Chain budgets of one mode
+# The budget on every tile pin at each corner, from that corner's held
+# constraints. One value for each bound and corner is written out, so the
+# budgets of all tiles must agree.
+proc chain_budgets {mode held_files} {
+    global corners
+    set budgets {}
+    foreach corner $corners {
+        set found {-min {} -max {}}
+        foreach constraint [read_held [dict get $held_files $corner]] {
+            if {[lindex $constraint 0] ne "set_output_delay"} continue
+            lassign [parse [lrange $constraint 1 end] {-min -max -add_delay}] flags values rest
+            lassign $rest value items
+            if {![dict exists $values -reference_pin] || [lindex [objects $items] 0 0] ne "pin"} continue
+            foreach side [lsearch -all -inline -regexp $flags {^-(min|max)$}] {
+                dict set found $side [lsort -unique [concat [dict get $found $side] [number [format %.3f $value]]]]
+            }
+        }
+        dict for {side numbers} $found {
+            if {![llength $numbers]} continue
+            if {[llength $numbers] > 1} {
+                fail "$mode: the chain budgets on tile pins at $corner take [llength $numbers] values for $side ([join $numbers {, }]), not one"
+            }
+            dict set budgets $corner $side [lindex $numbers 0]
+        }
+    }
+    return $budgets
 }
 
 # Hand-off SDC of one mode
 # The project's SDC runs once more, in the mode asked for. Port delays that
 # count from the mean arrival have a reference pin there, and they get the
-# measured arrival of the corner that the reader picks. A period, where one is
-# given, replaces the clock's and changes nothing else.
-proc write_handoff {mode arrivals file period} {
+# measured arrival of the corner that the reader picks. The chain budgets on
+# tile pins count from the tile's clock pin, and they get its arrival and the
+# budget of that corner. A period, where one is given, replaces the clock's
+# and changes nothing else.
+proc write_handoff {mode arrivals file period held_files} {
     global project_sdc reasons port_sets bus_width corners
+    set budgets [chain_budgets $mode $held_files]
     load_design SS
     set ::clock_tree_built 1
     read_sdc $project_sdc
@@ -399,9 +482,16 @@ proc write_handoff {mode arrivals file period} {
                     fail "$mode: a port delay that the hand-off cannot write out: $constraint"
                 }
                 set clock [lindex [objects [dict get $values -clock]] 0 1]
-                set counted [dict exists $values -reference_pin]
                 lassign $rest value items
-                dict lappend delays [list [lindex $constraint 0] [list $side $clock $counted [number $value]]] {*}[objects $items]
+                set items [objects $items]
+                set reference ""
+                if {[dict exists $values -reference_pin]} {
+                    set reference register
+                    if {[lindex $items 0 0] eq "pin"} {
+                        set reference [instance_of [lindex [objects [dict get $values -reference_pin]] 0 1]]
+                    }
+                }
+                dict lappend delays [list [lindex $constraint 0] [list $side $clock $reference [number $value]]] {*}$items
             }
             default {
                 lassign [parse $words {-setup -hold -rise -fall -start -end}] flags values rest
@@ -444,9 +534,11 @@ proc write_handoff {mode arrivals file period} {
     }
 
     # Driving cell, load and port budgets
-    # Delays that count from the reference register add its late arrival to
-    # the -max budget and its early one to the -min budget, as the timer does
-    # with a reference pin, so inputs add the arrival and outputs subtract it.
+    # Delays that count from a reference pin add its late arrival to the -max
+    # budget and its early one to the -min budget, as the timer does with a
+    # reference pin, so inputs add the arrival and outputs subtract it. On a
+    # tile pin the budget itself is that of the corner.
+    set tiles {}
     dict for {key ports} $delays {
         lassign $key command options
         set target [object_text $ports]
@@ -454,17 +546,28 @@ proc write_handoff {mode arrivals file period} {
             dict lappend sections environment "$command [join $options] $target"
             continue
         }
-        lassign $options side clock counted value
-        if {$counted} {
-            set arrival {$::abelia_sc_clock_early}
-            if {$side eq "-max"} {
-                set arrival {$::abelia_sc_clock_late}
-            }
+        lassign $options side clock reference value
+        set edge [dict get {-min early -max late} $side]
+        if {$reference eq "register"} {
             set sign +
             if {$command eq "set_output_delay"} {
                 set sign -
             }
-            set value "\[expr {$value $sign $arrival}\]"
+            set value "\[expr {$value $sign \$::abelia_sc_clock_$edge}\]"
+        } elseif {$reference ne ""} {
+            foreach corner $corners {
+                if {![dict exists $arrivals $corner tiles $reference]} {
+                    fail "$mode: no arrival at the clock pin of $reference at $corner"
+                }
+                if {![dict exists $budgets $corner $side]} {
+                    fail "$mode: no $side chain budget on the pins of $reference at $corner"
+                }
+            }
+            if {$command ne "set_output_delay"} {
+                fail "$mode: an input delay on a pin of $reference, which the hand-off cannot write out"
+            }
+            lappend tiles $reference
+            set value "\[expr {\$::abelia_sc_chain_input_[string range $side 1 end] - \$::abelia_sc_tile_clock_${edge}($reference)}\]"
         }
         dict lappend sections budget "$command -clock $clock $side $value $target"
     }
@@ -486,9 +589,17 @@ proc write_handoff {mode arrivals file period} {
         puts $out "# $grade_period ps at which the layout was signed off."
         puts $out "#"
     }
+    set tiles [lsort -unique $tiles]
     puts $out "# The port budgets count from the clock arrival at one register of the top,"
     puts $out "# the one nearest the mean arrival over the top's own registers in the"
-    puts $out "# signed-off layout. That arrival is written out below for each corner."
+    if {[llength $tiles]} {
+        puts $out "# signed-off layout. The chain budgets on the tile pins that the top drives"
+        puts $out "# count from the clock pin of the tile that receives them, and they take in"
+        puts $out "# that tile's own insertion, so they change with the corner. These arrivals"
+        puts $out "# and the chain budgets are written out below for each corner."
+    } else {
+        puts $out "# signed-off layout. That arrival is written out below for each corner."
+    }
     puts $out "# Set abelia_sc_corner to [join [lrange $corners 0 end-1] {, }] or [lindex $corners end] before reading this file. It defaults to SS."
     puts $out ""
     puts $out "set_units -time ps -capacitance fF"
@@ -522,12 +633,30 @@ proc write_handoff {mode arrivals file period} {
                 set figures [dict get $arrivals $corner]
                 puts $out [format "#   %s  %s  mean %.3f" $corner [dict get $figures pin] [dict get $figures mean]]
             }
+            if {[llength $tiles]} {
+                puts $out "# Chain budgets on tile pins, ps"
+                puts $out "# Early and late rising arrival at the clock pin of each tile that the top"
+                puts $out "# drives, and the bounds that the project's SDC sets on its chain inputs,"
+                puts $out "# counted from that pin, when read with the corner's role ([join [lrange [dict values $::roles] 0 end-1] {, }] or [lindex [dict values $::roles] end])."
+            }
             puts $out "switch -exact -- \$::abelia_sc_corner {"
             foreach corner $corners {
                 set figures [dict get $arrivals $corner]
                 puts $out "    $corner {"
                 puts $out [format "        set ::abelia_sc_clock_early %.3f" [dict get $figures early]]
                 puts $out [format "        set ::abelia_sc_clock_late %.3f" [dict get $figures late]]
+                if {[llength $tiles]} {
+                    foreach side {max min} {
+                        puts $out "        set ::abelia_sc_chain_input_$side [dict get $budgets $corner -$side]"
+                    }
+                    foreach edge {early late} {
+                        puts $out "        array set ::abelia_sc_tile_clock_$edge {"
+                        foreach tile $tiles {
+                            puts $out [format "            %s %.3f" $tile [dict get $figures tiles $tile $edge]]
+                        }
+                        puts $out "        }"
+                    }
+                }
                 puts $out "    }"
             }
             puts $out "    default {"
@@ -576,8 +705,14 @@ if {$step eq "measure"} {
     }
     exit 0
 }
+if {$step eq "constraints"} {
+    if {[catch { keep_constraints [setting HANDOFF_CORNER ""] } message]} {
+        fail $message
+    }
+    exit 0
+}
 if {$step eq "write"} {
-    if {[catch { write_handoff $::env(SIGNOFF_MODE) $::env(HANDOFF_ARRIVALS) $::env(HANDOFF_FILE) [setting HANDOFF_PERIOD ""] } message]} {
+    if {[catch { write_handoff $::env(SIGNOFF_MODE) $::env(HANDOFF_ARRIVALS) $::env(HANDOFF_FILE) [setting HANDOFF_PERIOD ""] $::env(HANDOFF_HELD) } message]} {
         fail $message
     }
     exit 0
@@ -623,11 +758,15 @@ proc session {log} {
 }
 
 # Arrival at each corner
+# Each session reads the project's SDC with the corner's role, as sign-off
+# does, and its held constraints give the functional chain budgets too.
 set arrivals {}
+set held {}
 foreach corner $corners {
     set ::env(HANDOFF_STEP) measure
     set ::env(HANDOFF_CORNER) $corner
     set ::env(SIGNOFF_MODE) func
+    set ::env(SIGNOFF_ROLE) [dict get $roles $corner]
     set ::env(HANDOFF_SCRATCH) [file join $logs handoff_sdc_$corner.held.sdc]
     set text [session [file join $logs handoff_sdc_$corner.log]]
     if {![regexp -line "^arrival $corner (.*)$" $text -> figures]} {
@@ -635,8 +774,27 @@ foreach corner $corners {
     }
     set figures [lindex $figures 0]
     dict set arrivals $corner $figures
+    dict set held func $corner $::env(HANDOFF_SCRATCH)
     puts [format "%s: %s early %.3f late %.3f ps (mean %.3f ps)" $corner \
         [dict get $figures pin] [dict get $figures early] [dict get $figures late] [dict get $figures mean]]
+    dict for {tile tile_figures} [dict get $figures tiles] {
+        puts [format "%s: %s early %.3f late %.3f ps" $corner \
+            [dict get $tile_figures pin] [dict get $tile_figures early] [dict get $tile_figures late]]
+    }
+}
+
+# Chain budgets of the other modes at each corner
+foreach mode $modes {
+    foreach corner $corners {
+        if {[dict exists $held $mode $corner]} continue
+        set ::env(HANDOFF_STEP) constraints
+        set ::env(HANDOFF_CORNER) $corner
+        set ::env(SIGNOFF_MODE) $mode
+        set ::env(SIGNOFF_ROLE) [dict get $roles $corner]
+        set ::env(HANDOFF_SCRATCH) [file join $logs handoff_sdc_${mode}_$corner.held.sdc]
+        session [file join $logs handoff_sdc_${mode}_$corner.log]
+        dict set held $mode $corner $::env(HANDOFF_SCRATCH)
+    }
 }
 
 # One file per mode
@@ -654,7 +812,9 @@ foreach {mode name period} $files {
     set file [file join $out_dir abelia_sc_$name.sdc]
     set ::env(HANDOFF_STEP) write
     set ::env(SIGNOFF_MODE) $mode
+    set ::env(SIGNOFF_ROLE) [dict get $roles SS]
     set ::env(HANDOFF_ARRIVALS) $arrivals
+    set ::env(HANDOFF_HELD) [dict get $held $mode]
     set ::env(HANDOFF_FILE) $file
     set ::env(HANDOFF_PERIOD) $period
     set ::env(HANDOFF_SCRATCH) [file join $logs handoff_sdc_$name.held.sdc]
