@@ -70,6 +70,7 @@ if {[catch { read_spef -corner $role $spef } message]} {
 # Constraints after the clock tree
 set ::clock_tree_built 1
 set SIGNOFF_MODE func
+set SIGNOFF_ROLE $role
 if {[catch { read_sdc $sdc } message]} {
     stop "read_sdc $sdc: $message"
 }

@@ -134,9 +134,12 @@ read_spef -corner $corner $flat_spef
 
 # Constraints
 # The port budgets count from the mean clock arrival, which the constraints
-# measure once they know that the tree is built.
+# measure once they know that the tree is built. The role only picks the
+# tile's insertion for the chain budgets on tile pins, which the constraints
+# leave out where the tiles are netlists.
 set ::clock_tree_built 1
 set SIGNOFF_MODE func
+set SIGNOFF_ROLE $corner
 read_sdc constraints/abelia_sc.sdc
 set_propagated_clock [all_clocks]
 
