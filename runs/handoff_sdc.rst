@@ -275,3 +275,115 @@ worst setup from ``scan_en`` runs into ``u_tile_15/scan_en``, and the worst
 hold from it into a scan flop's ``SE`` pin of the cluster input. With the
 shift row closed, the hand-off check passes in both modes and ``signoff/pending``
 holds no row.
+
+Chain budgets from each tile's clock pin
+----------------------------------------
+
+The top's constraints now count the budget on the tile pins that the top
+drives (tile 0's ``sat_in_*`` and the even tiles' ``scan_in*``) from the
+clock pin of the tile that receives them, and no longer from the top's mean
+register. Each bound also takes in the tile's own mean insertion behind that
+pin, which the tile's sign-off gives as 175.8, 128.9 and 102.6 ps at the
+slow, typical and fast corners, so the project's SDC picks the value by
+``SIGNOFF_ROLE`` (fast when unset, as in the flow). The port budgets still
+count from the mean register. On these constraints the generator stopped in
+its first session::
+
+   FAIL the port delays at SS name 9 reference pins and clocks, not one
+
+The generator now keeps the two kinds apart. A delay on a port must count
+from the one reference register, as before, and a delay on a tile pin must
+count from a pin of its own tile, or the generator stops. Each measuring
+session reads the project's SDC with its corner's role and measures the
+early and late arrival at the reference register and at the eight tile
+clock pins. Because the bounds on the tile pins change with the role, the
+project's SDC is also read in shift mode once for each corner, in three
+short sessions of their own. The functional bounds come from the measuring
+sessions. The bounds of each corner must be the same for every tile.
+
+The written file stays one per mode, with the corner switch it already had.
+For each corner the switch now also sets the two bounds and the arrivals at
+the tile clock pins, and each tile gets a line for each bound, for example::
+
+   set_output_delay -clock clk -max [expr {$::abelia_sc_chain_input_max - $::abelia_sc_tile_clock_late(u_tile_02)}] [get_pins {u_tile_02/scan_in[0] ...}]
+
+The header and the reason line of these delays say that they count from the
+receiving tile's clock pin. Every other line is as before, and the port
+budgets are written from the register's arrival exactly as they were. The
+other scripts that read the top's SDC at one corner (``endpoint_classes.tcl``,
+``boundary_slack.tcl`` and ``flat_timing.tcl``) now set ``SIGNOFF_ROLE`` to
+the role of the corner that they time, so that an SS run no longer takes the
+fast insertion. Flat timing reads the tiles' netlists, where the SDC still
+leaves these delays out. A session with both netlists linked found no delay
+on a tile pin. ``handoff_timing.tcl`` reads only the hand-off SDC, which
+picks its corner with ``abelia_sc_corner``, so it needed no change.
+
+We ran the generator and the timing script on a working build of the top
+whose ECO layout was written at 03:10 UTC, with the constraints of commit
+9832d8f, copied to a folder of our own. Sign-off's extraction and timing
+(``--only slack``) ran on the same copy in 396 s and passed 36 of 36 items.
+``make views`` was not run, so the ECO's own netlist stood in for the
+hand-off netlist. The ECO writes it without the fill cells, as ``make views``
+does. The generator took 6.4 minutes for its nine sessions and found the
+same reference registers as sign-off::
+
+   SS: u_satellite_streamer.sat_data[187]$_SDFF_PP0_/CLK early 335.053 late 394.431 ps (mean 364.740 ps)
+   TT: u_satellite_streamer.sat_data[37]$_SDFF_PP0_/CLK early 255.158 late 298.610 ps (mean 276.883 ps)
+   FF: u_output_buffer.sc_data[19]$_SDFFE_PP0P_/CLK early 210.103 late 246.693 ps (mean 228.407 ps)
+
+At SS the tile clock pins arrive between 153.2 and 154.9 ps early and
+between 178.4 and 180.4 ps late, and the middle of each is the arrival that
+sign-off records for that pin (166.985 ps for ``u_tile_00/clk``). All six
+timing runs clocked every one of the 9,188 register clock pins and passed:
+
+===== ====== ========= ========= ======== ======== =========== =========== ======
+Mode  Corner Setup     Setup     Hold     Hold     ``scan_en`` ``scan_en`` Result
+             sign-off  hand-off  sign-off hand-off setup       hold
+===== ====== ========= ========= ======== ======== =========== =========== ======
+func  SS     +17.297   +17.297   +24.645  +24.645  held at 0   held at 0   PASS
+func  TT     +121.828  +121.828  +15.210  +15.210  held at 0   held at 0   PASS
+func  FF     +173.067  +173.067  +5.111   +5.111   held at 0   held at 0   PASS
+shift SS     +1708.745 +1708.746 +24.645  +24.645  +5582.516   +61.240     PASS
+shift TT     +1793.484 +1793.484 +15.210  +15.210  +6008.673   +36.554     PASS
+shift FF     +1838.319 +1838.318 +5.111   +5.111   +6240.618   +19.458     PASS
+===== ====== ========= ========= ======== ======== =========== =========== ======
+
+Shift setup is now bound by a tile pin at every corner, on sign-off's own
+path from ``scan_in[16]`` to ``u_tile_08/scan_in[0]``. In shift mode the
+budget on the tile pin takes half the 10 ns period less the tile's
+insertion, beside the 3 ns input budget of the scan port. The functional
+file at 888.8 ps also passed at every corner against the functional runs.
+
+The worst paths above reach a tile pin only in shift setup, so a separate
+timer session on each file (not kept) compared the slack at every driven
+tile pin with sign-off's own slack at that pin. Of the 340 pins, 332 have a
+timed hold path (300 for functional setup, which leaves out the scan
+inputs) and the other 8 have none in either timer. Every pin agreed within
+0.0014 ps:
+
+===== ====== ================================== ==================================
+Mode  Corner Worst setup at a tile pin          Worst hold at a tile pin
+===== ====== ================================== ==================================
+func  SS     +132.813 (``u_tile_00/sat_in_*``)  +60.154 (``u_tile_00/sat_in_*``)
+func  TT     +211.314 (``u_tile_00/sat_in_*``)  +31.405 (``u_tile_00/sat_in_*``)
+func  FF     +253.977 (``u_tile_00/sat_in_*``)  +14.110 (``u_tile_00/sat_in_*``)
+shift SS     +1708.746 (``u_tile_08/scan_in``)  +60.154 (``u_tile_00/sat_in_*``)
+shift TT     +1793.484 (``u_tile_08/scan_in``)  +31.405 (``u_tile_00/sat_in_*``)
+shift FF     +1838.318 (``u_tile_08/scan_in``)  +14.110 (``u_tile_00/sat_in_*``)
+===== ====== ================================== ==================================
+
+The new check fails as it should. Given a copy of the project's SDC in
+which tile 2's scan inputs count from ``u_tile_04/clk``, the generator
+stopped in its first session with::
+
+   FAIL the delay on u_tile_02/scan_in[0] at SS counts from u_tile_04/clk, not from a pin of its own instance
+
+On the same copy, ``boundary_slack.tcl`` at SS gave +132.8 ps setup and
++60.2 ps hold into tile 0's satellite inputs, which are sign-off's figures
+at the slow role (the fast insertion would have moved both by 73.2 ps,
+setup down and hold up), and ``endpoint_classes.tcl`` ran at SS for setup. Neither ran at FF.
+The check that every tile has the same bounds at a corner was not shown to
+fail. ``make views`` and ``make handoff-timing`` themselves were not run.
+As before, the files were read by the open timer alone, and the
+figures rest on the tile's views and the SRAM's typical view, so they are
+estimates.
