@@ -10,7 +10,10 @@ foreach lib $::env(VIEW_LIBS) {
 }
 read_db $::env(TOP_FINAL)
 
+# The chain budgets on the tile pins take the tile's insertion at this
+# corner's role.
 set ::clock_tree_built 1
+set SIGNOFF_ROLE $corner
 read_sdc $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
