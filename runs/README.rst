@@ -90,6 +90,13 @@ census, density 0.63        735f895   census           +12.5 ps         +4.9 ps 
 census, density 0.63        4334c57   census           +3.9 ps          +4.9 ps                      top 1,411
 census, density 0.61        735f895   census           +12.7 ps         +3.0 ps                      top 1,684
 census, density 0.61        4334c57   census           +13.5 ps         +6.3 ps                      top 1,833
+boundary slack, 1.2 build   4334c57   SS and FF                                                      SRAM setup +107.5 ps
+tile chain outputs in flow  e374528   SIGNOFF PASS     +18.4 ps  0      +8.4 ps   0         0        tile 11 hold buffers
+top, SRAMs two levels up    f673c58   slack pass       +17.3 ps  0      +5.1 ps                      top 743 hold buffers
+flat, working build         f673c58   FLAT TIMING FAIL                  -0.5 ps                      FF: cluster inputs
+top, inputs 20 ps early     9a219cc   slack pass       +17.1 ps  0      +5.1 ps                      top 782 hold buffers
+flat, working build         9a219cc   FLAT TIMING PASS                  +3.6 ps                      FF run
+hand-off SDC, tile clocks   90b90a9   timing matches   +17.3 ps         +5.1 ps                      both modes, 0.001 ps
 =========================== ========= ================ ========= ====== ========= ========= ======== =======================
 
 Commits of the top's back-end runs are the one that holds the scripts in
@@ -126,3 +133,9 @@ Records
   the clean ``make signoff`` run that release 1.2 rests on
 * ``census_rise.rst``: why the top's hold buffers rose from 1,441 on the
   working build of 735f895 to 2,222 in the clean run of 4334c57
+* ``clock_boundaries.rst``: setup and hold on both sides of the top's SRAM,
+  input-port and chain-driver boundaries
+* ``tile_chain_outputs.rst``: the tile's flow aimed at its chain-output
+  budget
+* ``clock_plan.rst``: the clock plan at the top's boundaries, with every way
+  that was tried
