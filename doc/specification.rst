@@ -455,10 +455,27 @@ and four BUFx16f, eight BUFx12f leaves) to the sixteen tile clock pins, each
 leaf serving a south and a north tile whose pins face each other. A tap beside
 the trunk's end feeds the tree of the top's own flops, which the tree builder
 balances against the tile pins' arrival plus the tiles' internal insertion.
-Each SRAM clock pin gets a buffer of its own on the register tree, not a macro
-tree. On the final layout the tile pins see 168 ps at SS (107 ps at FF), well
-under the 300 ps budgeted, and every register lies between 320 and 371 ps at
-SS, a spread of 50 ps.
+
+The SRAMs are clocked ahead of the registers around them. Each SRAM asks its
+inputs to hold 50 ps after its clock, and its drivers change about 25 ps
+after theirs at FF, so each SRAM's two clock pins get a buffer of their own
+that hangs two levels of the register tree above the leaf buffer nearest the
+SRAM, about 45 ps ahead of the registers at FF. The SRAM's read paths gain
+what its input paths lose: its input setup had 107 ps to spare at SS before
+the move. The top's registers that drive tile 0's satellite inputs and the
+scan inputs of the even tiles stay on their leaves; their budget counts from
+the receiving tile's clock (Budgets).
+
+In the release run of release 1.3 (the clean sign-off run at commit 9a219cc,
+record *Release 1.3*, top clock report) the tile pins see 169 ps at SS
+(108 ps at FF). The top's registers lie between 308 and 384 ps at SS (201
+and 243 ps at FF), with a mean of 368 ps (230 ps), and the SRAM clock pins
+arrive at 277 to 287 ps at SS (177 to 187 ps at FF), 82 to 92 ps (43 to
+54 ps) ahead of that mean. Timed with sign-off's extraction of the same
+build (``make boundary-slack``), the SRAM clock pins arrive at 274 to 285 ps
+at SS, the registers that drive them at 350 to 372 ps and those that
+capture their read data at 354 to 366 ps; at FF the three are 175 to 186,
+215 to 237 and 216 to 225 ps.
 
 Budgets
 =======
@@ -501,10 +518,11 @@ tile chain input                35 ps, derived from flat timing at FF
 tile chain output               32 ps plus the 8 ps of hold uncertainty that its
                                 check adds, so 40 ps in all: the next tile's
                                 35 ps and 5 ps for the two tiles' mean arrivals
-tile chain input that the top   35 ps, set by the top's constraints on the tile
-drives (tile 0's satellite      pins in place of the tile model's checks
-inputs, even tiles' scan
-inputs)
+tile chain input that the top   35 ps after the receiving tile's mean, set by the
+drives (tile 0's satellite      top's constraints on the tile pins in place of
+inputs, even tiles' scan        the tile model's checks: from the tile's clock
+inputs)                         pin plus its mean insertion at each corner, less
+                                the 8 ps of hold uncertainty that the check adds
 =============================== ================================================
 
 The SRAM views are typical-only and carry a 10% derate, so figures that rest on
