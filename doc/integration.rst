@@ -6,8 +6,8 @@ Abelia-SC is delivered as one hard macro, ``abelia_sc``, with the sixteen road
 tiles and the eight strip SRAMs inside it. This note gives what the chip needs
 to place, connect, clock, time, power and test it. Port behaviour is in
 *Abelia-SC interface* and the function in *Abelia-SC specification*. Every
-figure here comes from the clean build and sign-off run of release 1.2 at
-commit 4334c57, in the run record *Release 1.2*.
+figure here comes from the clean build and sign-off run of release 1.3 at
+commit 9a219cc, in the run record *Release 1.3*.
 
 Outline and pins
 ================
@@ -55,16 +55,51 @@ both levels' netlists and parasitics:
 ====== ================== ======= ===================================
 Corner Pin to flop (ps)   Skew    Tiles' flops (ps)
 ====== ================== ======= ===================================
-SS     321.1 to 362.6     41.5 ps 326.1 to 339.8
-FF     200.1 to 224.4     24.3 ps 200.1 to 209.6
+SS     303.7 to 378.9     75.3 ps 326.2 to 338.7
+FF     198.4 to 240.9     42.5 ps 200.2 to 209.5
 ====== ================== ======= ===================================
 
 Both stay inside the 595 ps insertion cap and the 100 ps skew budget, so the
 chip's tree can balance the macro to the neighbouring partitions at 595 ps
-with at least 232 ps to spare at SS. The per-instance report gives the range
+with at least 216 ps to spare at SS. The per-instance report gives the range
 for each tile instance. For balancing, the macro behaves as one sink whose
 internal latency is the mean over the top's registers in the next table,
-about 346 ps at SS and 215 ps at FF.
+about 365 ps at SS and 228 ps at FF. The top's own registers are spread
+wider than the tiles' (75 ps at SS), because the SRAMs' clock hangs on one
+upper net of the top's register tree (below).
+
+Clock plan inside the macro
+---------------------------
+
+Two boundaries inside the macro are clocked on purpose apart from the
+registers around them, so that they need no hold buffers.
+
+The strip SRAMs clock ahead. Each SRAM's model asks its inputs to hold
+50 ps after its clock, so each SRAM's clock buffer hangs two levels of the
+register tree above the leaf buffer nearest it. The plan puts the SRAM
+clock pins about 45 ps ahead of the registers that drive them at FF. On the
+release build (``make boundary-slack``), in ps:
+
+====== ================ ================ ================== ========================
+Corner SRAM clock pins  Registers that   Registers that     SRAM inputs, worst setup
+                        drive the SRAMs  capture read data  and hold slack
+====== ================ ================ ================== ========================
+SS     274.4 to 284.7   350.1 to 372.2   353.6 to 366.1     +73.2 and +78.3
+FF     175.4 to 186.0   215.4 to 237.2   215.7 to 224.9     +396.6 and +8.5
+====== ================ ================ ================== ========================
+
+The SRAMs' read paths gain what their input paths lose: read data reaches
+its registers with at least +100.0 ps of hold at SS and +139.8 ps at FF.
+
+The top's registers that drive the tiles' chain inputs (tile 0's satellite
+inputs from the streamer, and the even tiles' scan inputs from the scan
+ports) stay on the register tree. The budget on those pins counts from the
+receiving tile's clock pin plus the tile's own mean insertion behind it at
+each corner, as the tile's sign-off measures it (175.8 ps at SS, 128.9 ps
+at TT and 102.6 ps at FF), so it holds the tile's own 35 ps exactly. At FF
+the earliest satellite input meets it with +14.1 ps and the earliest scan
+input with +36.4 ps, and the hold-buffer census counts 14 buffers into tile
+pins, where release 1.2 had 500.
 
 Port budgets
 ============
@@ -77,9 +112,9 @@ The constraints take one register nearest that mean as the reference:
 Corner Mean arrival at the top's    Reference register, early and
        registers (ps)               late arrival (ps)
 ====== ============================ ===================================
-SS     346.1                        319.1 and 373.2
-TT     262.2                        241.4 and 283.0
-FF     215.0                        198.4 and 231.6
+SS     364.7                        335.1 and 394.4
+TT     276.9                        255.2 and 298.6
+FF     228.4                        210.1 and 246.7
 ====== ============================ ===================================
 
 At each interface the chip must meet these, with the clock edge taken as the
@@ -102,16 +137,19 @@ writes these budgets out in plain SDC, with the reference arrival as a figure
 for each corner. Set ``abelia_sc_corner`` to SS, TT or FF before reading it (SS
 is the default). Read with the hand-off netlist, SPEF and Liberty, it gives
 sign-off's setup and hold slacks in both modes to 0.001 ps at every corner
-(run record *Hand-off SDC against sign-off*, sections Shift SDC with scan_en
-free and Release 1.1, and run record *Release 1.2*).
+(run record *Hand-off SDC against sign-off*, and run record *Release 1.3*).
 
 Besides the port budgets, both files put the tile's chain budget on the tile
 pins that the top drives, tile 0's satellite inputs and the even tiles' scan
-inputs, as output delays from 35 ps to half the period after the mean clock
-arrival. Inside the macro these take the place of the tile model's own checks
-on those pins, so that the top holds what it drives into a tile to the same
-35 ps that the tile's own chain inputs were signed off with. Outside shift
-mode the paths from the scan inputs keep their hold but not their setup.
+inputs, as output delays from 35 ps to half the period after the receiving
+tile's mean clock arrival. They count from each tile's clock pin, whose
+early and late arrival both files give for each corner, and take in the
+tile's own insertion at that corner, so their values change with the corner
+(at FF, -129.6 ps and 297.4 ps from the pin). Inside the macro these take
+the place of the tile model's own checks on those pins, so that the top
+holds what it drives into a tile to the same 35 ps that the tile's own chain
+inputs were signed off with. Outside shift mode the paths from the scan
+inputs keep their hold but not their setup.
 
 The functional file holds the 800 ps period at which the views are signed
 off. The hand-off also carries the functional SDC at the chip's clock,
@@ -138,9 +176,9 @@ On the release build, the views gave these worst functional slacks (ps):
 ====== =============== =============== ==============
 Corner Setup at 800 ps Setup at 888.8  Hold, both
 ====== =============== =============== ==============
-SS     +23.5           +112.3          +25.2
-TT     +126.3          +215.1          +13.6
-FF     +177.4          +266.2          +7.2
+SS     +17.1           +105.9          +24.6
+TT     +119.8          +208.6          +15.2
+FF     +170.4          +259.2          +5.1
 ====== =============== =============== ==============
 
 Each run prints its worst setup and hold slack with the path.
@@ -153,15 +191,17 @@ without a clock, 7,262 of the 9,188 register clock pins. Read the file as it
 is, and add no case analysis on ``scan_en`` for shift timing. With
 ``scan_en`` free, both inputs of every scan flop are timed at the 10 ns
 shift clock, and ``scan_en`` itself is timed against its 3 ns budget at
-every scan flop, clock gate and tile. Its slack is at least 5,516 ps for
-setup at SS and 26.2 ps for hold at FF. Sign-off never times ``scan_en``.
-Its shift setup figure at SS (1,599 ps) is the path from ``scan_in[15]`` to
-``u_tile_06/scan_in[3]``, which the tile's budget on the pin (half of the
-10 ns) leaves 1.6 ns behind the port's own 3 ns.
+every scan flop, clock gate and tile. Its slack is at least 5,560 ps for
+setup at SS and 27.9 ps for hold at FF. Sign-off never times ``scan_en``.
+Its shift setup figure at SS (1,709 ps) is the path from ``scan_in[16]`` to
+``u_tile_08/scan_in[0]``, which the tile's budget on the pin (half of the
+10 ns, counted from the tile's clock) leaves 1.7 ns behind the port's own
+3 ns.
 
-Hold at the input ports is at least +15.4 ps at FF against the top's mean
-(``cl_data[8]``). Flat timing, which counts from the mean over every flop of
-the macro, finds no hold path at FF under +7.2 ps.
+Hold at the input ports is at least +20.2 ps at FF against the top's mean
+(``sc_ready``, ``make boundary-slack``). Flat timing, which counts from the
+mean over every flop of the macro, 17 ps earlier, finds no hold path at FF
+under +3.6 ps (``sc_ready`` into ``u_output_buffer.sc_data[40]``).
 
 Reset
 =====
@@ -265,9 +305,9 @@ VSS          1.57%        0.37%        1.93%        2.5% of 0.7 V
 The limit is shared as 1.7% for the top, from the bumps to the tile pins, and
 0.8% inside a tile. Sign-off counted each SRAM at its Liberty power plus
 3 mW, about 9.2 mW in all, against the requirement's 3 mW, so the SRAM share
-of the drop is pessimistic. The macro draws 134.4 mW at TT, at 800 ps, under the
+of the drop is pessimistic. The macro draws 134.2 mW at TT, at 800 ps, under the
 testbench's sustained workload run (``test=workload``), of which the sixteen
-tiles and eight SRAMs draw 124.5 mW.
+tiles and eight SRAMs draw 124.4 mW.
 
 Views and what they rest on
 ===========================
@@ -303,7 +343,7 @@ driver into every arc.
 Timing at the top rests on the tile's Liberty views and on the SRAM's
 typical-only view (with twice the derate), so the top's slacks are estimates.
 Flat timing removes the first of these and gives the per-instance figures
-(accumulate loop +22.2 ps at SS in every tile). The SRAM's power is an
+(accumulate loop +28.7 ps at SS in every tile). The SRAM's power is an
 estimate for the same reason.
 
 Not checked
