@@ -139,5 +139,9 @@ Hold at FF, sign-off                   +7.2 ps          +5.1 ps
 ====================================== ================ ================
 
 Sign-off figures of the working build come from ``signoff run
-signoff/abelia_sc.toml --only slack,clocks,electrical,sdc``; the release
-figures are in record *Release 1.3*.
+signoff/abelia_sc.toml --only slack,clocks,electrical,sdc``. Flat timing of
+that build failed hold at FF by 0.5 ps at the cluster inputs: with the
+SRAMs' wire on an upper net the top's mean lies 17 ps after the whole
+block's at FF, and the ECO had repaired the inputs 15 ps early. At 20 ps
+(commit 9a219cc) the inputs took 35 more buffers, 782 in the top, and flat
+timing passed with +3.6 ps. The release figures are in record *Release 1.3*.
