@@ -98,8 +98,8 @@ export TOP_SDC_FILE = $(SDC_FILE)
 export MIN_CLK_ROUTING_LAYER = M6
 
 # Repair
-# The SRAMs' inputs need about 50 ps of hold at every corner, which repair
-# gives them from the buffers beside their pins. A few ps are kept at FF.
+# Repair after the tree keeps a few ps of hold in hand at FF. The SRAMs'
+# 50 ps of hold comes from their clock plan (post_cts.tcl).
 export HOLD_SLACK_MARGIN = 5
 
 # Final

@@ -10,12 +10,11 @@ set block [ord::get_db_block]
 # its drivers switch about 25 ps after theirs at FF, so the SRAM clocks
 # TOP_SRAM_CLOCK_LEAD levels of the tree ahead of the leaf buffers, at about
 # 22 ps a level at FF and 33 at SS. Its read paths gain what its input paths
-# lose. The buffer hangs above the leaf buffer nearest the SRAM. Its wire
-# slows the registers below the net that it hangs on by a few ps. Taking the
-# nearest driver of such a net instead put all eight SRAMs on one net, and
-# the top's mean clock arrival 13 ps later at FF; a branch of their own from
-# the trunk, with its buffers and 300 um of wire, clocked them 30 ps after
-# the registers at FF.
+# lose. The buffer hangs above the leaf buffer nearest the SRAM, and its
+# wire slows the registers below that net. On the release build's placement
+# all eight SRAMs share one such net, and the top's mean clock arrival came
+# 13 ps later at FF. A branch of their own from the trunk, with its buffers
+# and 300 um of wire, clocked them 30 ps after the registers at FF.
 proc ungated {net} {
     while {[$net getName] ne "clock_logic"} {
         set driver [$net getFirstOutput]
