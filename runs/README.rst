@@ -97,6 +97,13 @@ flat, working build         f673c58   FLAT TIMING FAIL                  -0.5 ps 
 top, inputs 20 ps early     9a219cc   slack pass       +17.1 ps  0      +5.1 ps                      top 782 hold buffers
 flat, working build         9a219cc   FLAT TIMING PASS                  +3.6 ps                      FF run
 hand-off SDC, tile clocks   90b90a9   timing matches   +17.3 ps         +5.1 ps                      both modes, 0.001 ps
+1.3 clean, 1st start         507a5b6   stopped                                                        flat FF hold -0.5 ps
+1.3 clean make signoff      9a219cc   SIGNOFF PASS x2  +17.1 ps  0      +3.6 ps   0         0        85 minutes, all checks
+budget cases, release build 515292e   slack fails                       -18.8 ps                     and -20.9 ps, as they should
+boundary slack, 1.3 build   9a219cc   SS and FF                                                      SRAM setup +73.2 ps
+views and hand-off timing   c3b138e   all pass         +17.1 ps         +5.1 ps                      0.001 ps of sign-off
+release run, tile           c3b138e   SIGNOFF PASS     +18.4 ps  0      +8.4 ps   0         0        ``--release``, 28 checks
+release run, top            c3b138e   SIGNOFF PASS     +17.1 ps  0      +5.1 ps   0         0        ``--release``, 30 checks
 =========================== ========= ================ ========= ====== ========= ========= ======== =======================
 
 Commits of the top's back-end runs are the one that holds the scripts in
@@ -139,3 +146,5 @@ Records
   budget
 * ``clock_plan.rst``: the clock plan at the top's boundaries, with every way
   that was tried
+* ``release_1_3.rst``: the hold-buffer recovery of release 1.3 and the clean
+  ``make signoff`` run that it rests on
