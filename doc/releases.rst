@@ -2,6 +2,81 @@
 Abelia-SC releases
 ==================
 
+Release 1.3
+===========
+
+Release 1.3 recovers the area and power that release 1.2 spent on hold
+buffers at three boundaries of the top, with the same function, testbench,
+outlines and 800 ps grade. The RTL is unchanged (frozen at commit 8f2e1e0).
+The figures come from one clean ``make signoff`` at commit 9a219cc, recorded
+in the run record *Release 1.3*. Sign-off's release run passed at both levels on that run's build, at commit c3b138e with the run's ``runs/signoff.csv``: 28 checks at the tile and 30 at the top (run record *Release 1.3*, section Release run).
+
+Release 1.2 is the build of commit d03a499, whose design files equal those
+of its clean run at 4334c57. To rebuild it, check out that commit into a
+fresh clone, link ``build/`` to an empty folder and run ``make signoff``.
+
+Changes
+-------
+
+* The SRAMs clock ahead of the registers that drive them: each SRAM's clock
+  buffer hangs two levels of the register tree above the leaf nearest it.
+* The budget on the tile pins that the top drives counts from the receiving
+  tile's clock pin plus the tile's mean insertion at each corner, less the
+  hold uncertainty that the tile's check adds again. The hand-off SDC writes
+  each tile clock pin's arrival for each corner.
+* The top's ECO takes out hold buffers that keep 5 ps of hold to spare
+  without their own delay, keeps 10 ps of setup in hand, and repairs the
+  inputs' hold against a mean 20 ps earlier than the top's.
+* The tile's flow times its chain outputs against the 32 ps that sign-off
+  checks and keeps no hold margin after global routing.
+* The top's flops and clock gates stay off SLVT.
+* ``make boundary-slack`` gives setup and hold on both sides of the top's
+  SRAM, input-port and chain-driver boundaries.
+
+Targets and results
+-------------------
+
+================================= =========================== ========================== ==========================
+Target                            Required                    Release 1.2                Release 1.3
+================================= =========================== ========================== ==========================
+Sign-off                          SIGNOFF PASS at both levels PASS, 27 and 29 checks     PASS, 27 and 29 checks
+Setup at SS, tile / top / flat    met at 800 ps               +18.4 / +23.5 / +18.4 ps   +18.4 / +17.1 / +18.4 ps
+Hold at FF, tile / top / flat     met                         +10.4 / +7.2 / +7.2 ps     +8.4 / +5.1 / +3.6 ps
+Accumulate loop at SS, every tile one cycle                   +22.2 ps                   +28.7 ps
+Hold buffers, tile / top / block  30 / 1,400 / 1,800 at most  22 / 2,222 / 2,574         11 / 782 / 958
+Hold buffers at the SRAM inputs   150 at most                 658                        0
+Hold buffers into tile pins       100 at most                 500                        14
+Cells synthesized, tile / top     21,000 / 34,000 at most     10,683 / 21,783            10,683 / 21,936
+Cell area, tile / top                                         1,756.9 / 5,506.0 um2      1,755.5 / 5,458.9 um2
+Utilization after repair, tile    58% at the floorplan        63.2%                      63.2%
+Power at TT, tile / top                                       2.847 / 134.4 mW           2.841 / 134.2 mW
+Leakage at TT, tile / top                                     0.0186 / 1.056 mW          0.0174 / 1.062 mW
+Energy per cycle, tile / top      no higher than release 1.2  2.278 / 107.5 pJ           2.273 / 107.4 pJ
+Scan shift setup, tile / top      100 MHz                     +4.68 / +1.60 ns           +4.68 / +1.71 ns
+Clock insertion, SS / FF          595 ps at most              362.6 / 224.4 ps           378.9 / 240.9 ps
+Clock skew, SS / FF               100 ps at most              41.5 / 24.3 ps             75.3 / 42.5 ps
+Throughput / latency              48 / 180 cycles             48 / 167 cycles            48 / 167 cycles
+SLVT share, tile / top            32% at most                 10.4% / 4.2%               9.7% / 5.4%
+Static IR drop, VDD / VSS         2.5% per rail               1.79% / 1.93%              1.79% / 1.93%
+Outline, tile / top               2,950 / 83,000 um2          2,944 / 82,534 um2         2,944 / 82,534 um2
+================================= =========================== ========================== ==========================
+
+The hold-buffer limits of release 1.3 are the release's own targets; the
+specification's limits stay at 150, 2,500 and 5,000. Energy per cycle is
+the power at TT times the period. The top's power counts its eight SRAMs and
+sixteen tiles (124.4 mW of the 134.2 mW).
+
+Known limits
+------------
+
+* The SRAMs' clock wire loads one upper net of the register tree, which
+  moves the top's mean clock arrival 13 ps later at FF and widens the top's
+  spread at SS from 41 to 75 ps. The top's setup at SS fell from +23.5 to
+  +17.1 ps, and the input ports take more hold buffers against flat timing's
+  mean.
+* The top's constraints state the tile's mean insertion at each corner as
+  figures of the tile's sign-off; a new tile needs them measured again.
+
 Release 1.2
 ===========
 
