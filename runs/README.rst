@@ -91,6 +91,21 @@ census, density 0.63        4334c57   census           +3.9 ps          +4.9 ps 
 census, density 0.61        735f895   census           +12.7 ps         +3.0 ps                      top 1,684
 census, density 0.61        4334c57   census           +13.5 ps         +6.3 ps                      top 1,833
 boundary slack, 1.2 build   4334c57   SS and FF                                                      SRAM setup +107.5 ps
+tree, SRAM two up, moves    8bf1016   tree, top                                                      1,541; inputs ahead dropped
+tree, drivers two behind    8bf1016   tree, top                                                      1,304; functional 151 to 304
+tree, budget less 18 ps     8bf1016   tree, top                                                      1,084; driven pins 274
+tree, drivers one behind    8bf1016   tree, top                                                      1,105; functional 256
+tree, tile lead 15 / 19 ps  8bf1016   tree, top                                                      1,028 / 989; not kept
+tree, from receiving tile   8bf1016   tree, top                                                      926; driven pins 114
+tree, hold margin 0 / -0.1  8bf1016   tree, top                                                      797 / 915; not kept
+top, SRAM two up, first ECO 8bf1016   ECO, flow STA    -9.67 ps                                      1,100; ECO setup margin
+top, ECO removal, 1st build 8bf1016   ECO, flow STA    +12.9 ps         +3.2 ps                      867; 237 taken out
+tree, SRAM at net driver    8bf1016   tree, top                                                      pins to 266.7 ps; not kept
+tree, SRAM tap, +1 / +2     8bf1016   tree, top                                                      SRAM class 187 / 589
+tree, SRAM nearest driver   8bf1016   tree, top                                                      SRAM class 0, mean +4 ps
+top, new place, 1 SRAM net  8bf1016   ECO, flow STA    -1.62 ps         +5.8 ps                      744; mean 13 ps later
+tree, SRAM own branch       8bf1016   tree, top                                                      3 to 7 buffers, too late
+tree, SRAM one level up     8bf1016   tree, top                                                      SRAM class 260; not kept
 tile chain outputs in flow  e374528   SIGNOFF PASS     +18.4 ps  0      +8.4 ps   0         0        tile 11 hold buffers
 top, SRAMs two levels up    f673c58   slack pass       +17.3 ps  0      +5.1 ps                      top 743 hold buffers
 flat, working build         f673c58   FLAT TIMING FAIL                  -0.5 ps                      FF: cluster inputs
@@ -105,6 +120,12 @@ views and hand-off timing   c3b138e   all pass         +17.1 ps         +5.1 ps 
 release run, tile           c3b138e   SIGNOFF PASS     +18.4 ps  0      +8.4 ps   0         0        ``--release``, 28 checks
 release run, top            c3b138e   SIGNOFF PASS     +17.1 ps  0      +5.1 ps   0         0        ``--release``, 30 checks
 =========================== ========= ================ ========= ====== ========= ========= ======== =======================
+
+The rows at 8bf1016 are the clock-plan trials of release 1.3, run on the
+working build with edits to the top's flow scripts and constraints that
+were not committed in that form; the last column gives the top's hold
+buffers at that stage. Record *Clock plan at the top's boundaries* gives
+each of them, and the commits that kept the chosen ones.
 
 Commits of the top's back-end runs are the one that holds the scripts in
 their final form (5058af2); the intermediate layouts were made from working
