@@ -11,6 +11,7 @@ include tools/tools.mk
 include flow/scripts/asap7.mk
 include flow/road_tile/road_tile.mk
 include flow/abelia_sc/abelia_sc.mk
+include eco/strip_mask/strip_mask.mk
 
 LEVELS = road_tile abelia_sc
 SIGNOFF = signoff
