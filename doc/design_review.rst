@@ -165,3 +165,140 @@ The chain-budget cases ran on a working build,   minor     Both cases ran on the
 and the specification's clocking paragraph                 clocking paragraph gives that build's figures    Clocking; record *Release 1.3*
 quotes an older build                                      and names its run
 ================================================ ========= ================================================ ==============================================
+
+Strip mask ECO
+==============
+
+Release 1.4 adds the strip mask (register 0x0A) to release 1.3's routed top as
+an ECO, with the RTL, model and test changes kept as patches that are applied
+to a copy of the frozen sources. The planned patch was read against the RTL of
+release 1.3, and each case below was worked through it cycle by cycle. Nothing
+was simulated or built for this table, and the cycles quoted are read from the
+RTL. A case with severity none works as planned and still needs the test in its
+last column. Bench parts belong to the patched testbench's run ``mask`` unless
+another run is named.
+
+================================================ ========= ================================================ ==============================================
+Failing or worked case                           Severity  Fix or reason for none                           Covered by
+================================================ ========= ================================================ ==============================================
+Write lag: beat [config 0x0A <- 0x01, cluster of none      Works as patched. In t+1 ``strip_mask_now``      ``mask``, part "write lag", with the same beat
+strip 0, end, idle]. The configuration word is             forwards ``config_data[7:0]``, so                at mask 0 for reference
+taken alone in cycle t, and the cluster and end            ``strip_write[0]`` is low and the event gives
+go as one segment in t+1, while ``config_write``           one empty word. A plain register would write the
+still holds the write and ``strip_mask`` is                cluster
+still 0
+Two configuration words in a row ([config 0x0A   none      Works. In t+1 the second word is taken and no    ``mask``, parts "two writes", "write then
+<- 0x01, config 0x0A <- 0x02, strip 0, strip 1],           segment runs. In t+2 the forward gives 0x02, or, threshold", "half wait" and "gap"
+and a mask write followed by a threshold write),           behind a write to another address,
+and a mask write whose next segment waits for a            ``strip_mask`` already holds 0x01. A segment
+free half or for ``cl_valid``                              that waits reads ``strip_mask``, written at the
+                                                           end of t+1
+Crossbar cone. Decode, ``select``,               low       The changed registers are the 96 ``count``, 8    ECO stage report, registers changed and cells
+``strip_data`` and ``collide`` are left as they            ``ram_write_enable``, ``dropped``,               added; sign-off equiv; ``mask``, part "masked
+are, so the 280 ``write_data``, 48                         ``queue_head[8]`` and ``queue_tail[8]`` flops,   collision", on the ECO netlist
+``write_address`` and 1,120 ``bank_entry`` flops           and the 8 new ``strip_mask`` flops. The ECO
+keep their data logic. But ``event_dropped`` is            splices at ``event_dropped`` or copies both
+the combinational ``dropped_next`` and feeds               queue cones
+``queue_head[8]`` and ``queue_tail[8]`` of event
+control, which the change does not list. With
+mask 0x01 and [A strip 0, B strip 0, end, idle],
+those two flops on their old cone give
+``dropped = 1``
+Clock-gate enables. ``u_write_gate`` (8) and     low       None in the RTL. ``u_mask_gate`` takes           Sign-off equiv; ECO stage report, the 41 gates
+``u_bank_gate`` (32) change through                        ``write & address == 8'h0A | !rst_n`` and        with a changed or new enable; four-state reset
+``strip_write``. No mask term reaches                      ``scan_en`` like the other configuration gates,  simulation; sign-off clock insertion and skew
+``head_load`` and ``spare_load``                           so it loads the reset value and opens in shift.  with the new gate
+(``u_head_gate``, ``u_spare_gate``), the                   Only equivalence checks the 40 changed enables
+picker's gates or the other configuration gates.
+The bench cannot see a missed enable change:
+with mask 0x01 and [strip 0 E_T 900, end, idle,
+idle] an old enable loads ``write_data`` and
+bank entry 0, but ``ram_write_enable`` and
+``count`` stay 0, so every output word is the
+same
+Patched copy. ``STRIP_MASK_PATCHES`` is a        moderate  Name the three patches as prerequisites, apply   ``signoff lock``; ``make strip-mask-copy``,
+``wildcard``, so a missing or misnamed patch               them with ``--fuzz=0 --batch --forward``, and    seen to fail once with a patch removed and
+drops out of the list. At 35e0dba eco/strip_mask           check that every file that a patch names differs once with a hunk moved
+holds no patch, and ``make strip-mask-copy``               from its frozen copy. The frozen files stay
+marks an unpatched copy as applied. ``patch``              under ``signoff lock``, run from the project
+also applies a hunk with fuzz 2 and exits 0, and           root
+a removed patch leaves a stale copy, since no
+prerequisite is newer than the stamp
+Locked cases in the copy. The copy's model       moderate  Generate only the new runs (the case generator   ``make strip-mask-copy``, seen to fail once on
+rewrites every case there, the ten locked runs             takes run names), keep the locked files as       a model patch that changes one locked word;
+included, and nothing compares them with                   copied, and compare the model's output for the   the ten locked runs in the ECO's bench
+tests/cases. A model patch that changes one                locked runs with them
+result at mask 0, or a test patch that draws one
+more random number in a shared generator,
+changes the locked runs' beats or words, and the
+ECO's bench no longer runs the locked cases
+Mask change inside a beat. Mask 0x01 and [A      none      Works. First beat: ``collide[2]`` keeps B out    ``mask``, part "inside beat", both orders
+strip 0, config 0x0A <- 0x00, B strip 0, end]: A           and, B being unmasked, sets ``collision_drop``,
+goes alone under 0x01, then the write, then B              so one empty word with ``dropped = 1``. Second
+and end under the forwarded 0x00. Mask 0 and [A            beat: B is masked, so ``collision_drop`` stays 0
+strip 0, config 0x0A <- 0x01, B strip 0, end]: A           and the word holds A with ``dropped = 0``
+is written, then B goes under the forwarded 0x01
+All eight strips masked. Mask 0xFF with [strip   none      Works. The segment still takes a half            ``mask``, part "all masked"
+0, strip 1, strip 2, end], with the event spread           (``needs_half`` reads raw kinds), every
+over two beats and its end in the second, and              ``count`` of the half is cleared, and the slot
+with [A strip 0, B strip 0, end, idle]                     ends after 16 pick cycles. Each event gives one
+                                                           word with ``empty``, ``last`` and its tag, and
+                                                           ``dropped = 0``
+Mask write inside an event. [strips 0 to 3],     none      Works. E is written, F and C are masked, and A,  ``mask``, parts "same beat", "next beat" and
+then [E strip 4, config 0x0A <- 0x20, F strip 5,           B and D are written. The write waits only for    "next beat after gap"
+end]; and [A strip 0, B strip 1, config 0x0A <-            earlier ended events, never for its own open
+0x02, idle] followed at once, or after a                   event
+``cl_valid`` gap of 5 cycles, by [C strip 1, D
+strip 2, end, idle]
+Strip past 32 clusters. Mask 0x01 with 40 strip  none      Works. Masked words leave ``count`` and          ``mask``, part "overflow"
+0 clusters in one event; and one event of 20               ``overflow`` alone. The first event has an empty
+strip 0 clusters, a write of 0x01, 15 more, a              strip 0 and ``dropped = 0``. In the second, 12
+write of 0x00 and 15 more                                  of the last 15 go to addresses 20 to 31 and 3
+                                                           overflow, so strip 0 holds 32 and
+                                                           ``dropped = 1``
+Drop only from masked words. Mask 0x02 with [A   none      Works. ``word_masked`` clears the collision and  ``mask``, part "masked drop"
+strip 1, B strip 1, end, idle], and with 33                the mask bit clears ``overflow[1]``, so both
+strip 1 clusters in one event                              events have ``dropped = 0``
+Masked cluster with the highest E_T. Mask 0x0C   none      Works. The masked clusters are in no list, so    ``mask``, part "highest"
+with [strip 3 E_T 1000 phi 1005, strip 0 E_T 300           seed 0 is the 300, with energy 300 and no
+phi 1000, strip 2 E_T 15 phi 1003, end]                    satellite. At mask 0 the 1000 is seed 0 and
+                                                           claims the 15
+Head banks and counts. Half 0 holds an event     none      Works. ``count`` is 1, so ``second_valid`` is 0  ``mask``, part "head bank"
+whose strip 0 is [900, 800]. Two events later,             and the stale 800 in bank entry 1 is never a
+in half 0 again, strip 0 gets 300, a write of              seed or satellite. The 250 is on ``strip_data``
+0x01, then 250                                             but opens no gate
+Reset in mid-traffic after a write of 0xFF, a    none      Works. ``u_mask_gate`` is open in reset and the  Run ``mask_reset``; four-state reset
+reset of one cycle between a mask write and the            reset branch comes first, so the mask is 0 after simulation
+next event, and a mask write still in                      every reset. The first beat after reset (a strip
+``config_write`` at the first edge of the local            0 cluster) is written
+reset
+Scan. The 8 mask flops and ``u_mask_gate`` are   low       The ECO reconnects the D pins of the changed     Scan shift check through every chain of the
+new, while the 107 changed flops already sit in            flops and keeps their instances, and adds the 8  ECO netlist; ``scan_description``;
+the top's chains                                           new flops to one of chains 32 to 39. The chain   ``make views`` manifest
+                                                           table and DEF SCANCHAINS are written from the
+                                                           ECO database
+The change says that ``cl_ready``'s timing does  moderate  No RTL change. The specification says that the   ``mask``, part "admission", under the bench's
+not depend on the mask. It does, through the               input stage handles a masked word as an unmasked ``cl_ready`` check, with
+slot. Three one-beat events [strip 0 E_T 100,              one, and that ``cl_ready`` still follows the     ``FIGURE latency_cycles``
+end, idle, idle] are offered in cycles 0, 1 and            seed count through the slot length and the
+2 to an idle block. At mask 0 the first event              output buffer's credits, as for a threshold
+has a seed, its half returns at slot cycle 47              change
+and the third beat is taken in cycle 51. At mask
+0x01 it has none, its slot ends at slot cycle 15
+and the third beat is taken in cycle 19
+Configuration wait. A sixteen-seed event ends,   none      Works. The write waits with ``cl_ready`` low     ``mask``, part "config wait"
+and the next beat is [config 0x0A <- 0x01, strip           until the event's last seed beat is in the
+0, end, idle]                                              output register, as every configuration word
+                                                           does. The earlier event keeps its strip 0, which
+                                                           was written before the write
+Decode. The locked configuration case writes no  none      Works with the 8-bit compare in the register and ``mask``, part "address"; the locked
+address whose low four bits are 0xA, so a                  in the forward. The first four writes are        ``config`` run
+four-bit decode of 0x0A would pass it. Writes of           ignored and the last sets the mask to 0x01
+0xFF to 0x1A, 0x8A, 0xCA and 0x0B, then config
+0x0A <- 0xFF01
+The register tables of the specification and of  low       Both documents get the strip mask register and   ``mask`` against the model, which implements
+the interface leave 0x0A unlisted, so they say             the rules of the change (Configuration           the Algorithm section
+that a mask write is ignored, and the Algorithm            registers, Algorithm, Input corner cases,
+counts every cluster toward 32 and toward the              Requests that meet) for release 1.4
+drops
+================================================ ========= ================================================ ==============================================
