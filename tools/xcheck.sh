@@ -2,8 +2,9 @@
 # Four-state reset check of the top's RTL in poppy
 # usage: tools/xcheck.sh [WORK_DIR]
 #
-# The RTL files come from design.json, the clock gate from the kit's cell
-# model and the SRAM from the project's model. poppy exits 1 on $error.
+# The RTL files come from design.json (or XCHECK_DESIGN), the clock gate from
+# the kit's cell model and the SRAM from the project's model. poppy exits 1 on
+# $error.
 set -uo pipefail
 
 work=${1:-build/checks/xcheck}
@@ -18,16 +19,17 @@ fail() {
 
 models=$(ls "$flow_home"/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_*.v 2>/dev/null | head -1)
 [ -n "$models" ] || fail "no sequential cell models under $flow_home/platforms/asap7/verilog/stdcell"
-[ -r design.json ] || fail "run from the repository root (design.json not found)"
+design=${XCHECK_DESIGN:-design.json}
+[ -r "$design" ] || fail "run from the repository root ($design not found)"
 
 # File list
-python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))' > "$work/files.f" \
-    || fail "cannot read the file list of design.json"
+python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$design" > "$work/files.f" \
+    || fail "cannot read the file list of $design"
 # A file may be swapped for another (ORIGINAL=COPY), to see the check fail on a broken copy.
 if [ -n "${XCHECK_REPLACE:-}" ]; then
     original=${XCHECK_REPLACE%%=*}
     copy=${XCHECK_REPLACE#*=}
-    grep -qx "$original" "$work/files.f" || fail "$original is not in design.json"
+    grep -qx "$original" "$work/files.f" || fail "$original is not in $design"
     sed -i "s#^$original\$#$copy#" "$work/files.f"
 fi
 {
