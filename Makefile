@@ -16,7 +16,7 @@ include eco/strip_mask/strip_mask.mk
 LEVELS = road_tile abelia_sc
 SIGNOFF = signoff
 
-.PHONY: all help bench cases place early floorplan-check floorplan-check-tile floorplan-check-top print-kit-lefs tile-views-placed checks hold-census boundary-slack views handoff-timing signoff doc-picture ci clean
+.PHONY: all help bench cases place early floorplan-check floorplan-check-tile floorplan-check-top print-kit-lefs tile-views-placed checks tile-insertion-test hold-census boundary-slack views handoff-timing signoff doc-picture ci clean
 
 all: place
 
@@ -27,6 +27,7 @@ help:
 	@echo "make early            sign-off's early checks on the placed levels"
 	@echo "make floorplan-check  floorplan and scan targets of the placed levels"
 	@echo "make signoff          every level to GDS, then the whole sign-off"
+	@echo "make tile-insertion-test  the tile insertion check on a bad copy of the top's constraints"
 	@echo "make hold-census      hold buffers by class in both routed netlists"
 	@echo "make boundary-slack   slack on both sides of the top's clock boundaries"
 	@echo "make ci               what CI runs"
@@ -95,7 +96,13 @@ checks:
 	check flat_timing_fast env FLAT_CORNER=fast sta -no_splash -exit scripts/flat_timing.tcl; \
 	check slvt_share tclsh scripts/slvt_share.tcl; \
 	check ir_split python3 scripts/ir_split.py; \
+	check tile_insertion env TILE_SIGNOFF=$(TILE_SIGNOFF_DIR) sta -no_splash -exit scripts/tile_insertion.tcl; \
 	if [ -n "$$failed" ]; then echo "checks failed:$$failed"; exit 1; fi
+
+# The tile insertion check against a copy of the top's constraints with one
+# figure moved, on the tile's sign-off export. CI has no routed tile to run it on.
+tile-insertion-test:
+	TILE_SIGNOFF=$(TILE_SIGNOFF_DIR) bash tests/tile_insertion_test.sh
 
 # Hold buffers by class in the routed netlists of both levels
 hold-census:
