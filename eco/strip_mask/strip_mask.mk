@@ -58,7 +58,7 @@ STRIP_MASK_ODB = $(STRIP_MASK_RESULTS)/6_final.odb
 STRIP_MASK_SPEF = $(STRIP_MASK_RESULTS)/6_final.spef
 STRIP_MASK_DEF = $(STRIP_MASK_ECO)/abelia_sc_strip_mask_final.def
 STRIP_MASK_GDS = $(STRIP_MASK_ECO)/abelia_sc_strip_mask.gds
-STRIP_MASK_SETUP_MARGIN = 10
+STRIP_MASK_SETUP_MARGIN = 25
 
 strip-mask-eco: $(STRIP_MASK_NETLIST)
 	rm -rf $(STRIP_MASK_ECO) $(STRIP_MASK_RESULTS)

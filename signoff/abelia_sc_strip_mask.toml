@@ -1,0 +1,105 @@
+include = "signoff/abelia_sc.limits.toml"
+name = "abelia_sc_strip_mask"
+design = "eco/strip_mask/design.json"
+# Release 1.4: the strip mask as a functional ECO of release 1.3's routed top
+# (make strip-mask-eco). The limits are the top's, unchanged. The design file
+# names the patched copy of the RTL, model and testbench in
+# build/strip_mask/src, which make strip-mask-copy writes from eco/strip_mask.
+
+[vars]
+tile_views = "build/road_tile/views"
+
+[files]
+synth = "build/strip_mask/synth/abelia_sc.v"
+def = "build/strip_mask/eco/abelia_sc_strip_mask_final.def"
+gds = "build/strip_mask/eco/abelia_sc_strip_mask.gds"
+
+# The ECO starts from release 1.3's signed-off top (make top-eco), and keeps
+# its ports, pins, outline, placement and clock tree.
+[frozen]
+start = "build/abelia_sc/eco/abelia_sc_eco.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = []
+reason = "none"
+
+# Targets of the ECO against release 1.3's clean run at 9a219cc
+[[goal]]
+figure = "cells_added"
+max = 600
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.0151
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.0031
+
+[[goal]]
+figure = "energy_per_cycle_pj"
+value = "power_mw * period_ns"
+max = 107.9
+
+[[mode]]
+name = "func"
+sdc = ["constraints/abelia_sc.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/abelia_sc.sdc"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["sim/fakeregfile_64x64.v"]
+
+[[macro]]
+name = "road_tile"
+lef = "$tile_views/road_tile.lef"
+gds = "build/road_tile/road_tile.gds"
+lib = { slow = "$tile_views/road_tile_slow.lib", typical = "$tile_views/road_tile_typical.lib", fast = "$tile_views/road_tile_fast.lib" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+[[allow]]
+what = "unread_input"
+names = [
+    "cl_data[40]", "cl_data[41]", "cl_data[42]", "cl_data[43]", "cl_data[44]", "cl_data[45]",
+    "cl_data[46]", "cl_data[47]", "cl_data[48]", "cl_data[49]", "cl_data[50]", "cl_data[51]",
+    "cl_data[52]", "cl_data[53]", "cl_data[54]", "cl_data[55]", "cl_data[56]", "cl_data[57]",
+    "cl_data[58]", "cl_data[59]", "cl_data[60]", "cl_data[61]", "cl_data[62]", "cl_data[63]",
+    "cl_data[104]", "cl_data[105]", "cl_data[106]", "cl_data[107]", "cl_data[108]", "cl_data[109]",
+    "cl_data[110]", "cl_data[111]", "cl_data[112]", "cl_data[113]", "cl_data[114]", "cl_data[115]",
+    "cl_data[116]", "cl_data[117]", "cl_data[118]", "cl_data[119]", "cl_data[120]", "cl_data[121]",
+    "cl_data[122]", "cl_data[123]", "cl_data[124]", "cl_data[125]", "cl_data[126]", "cl_data[127]",
+    "cl_data[168]", "cl_data[169]", "cl_data[170]", "cl_data[171]", "cl_data[172]", "cl_data[173]",
+    "cl_data[174]", "cl_data[175]", "cl_data[176]", "cl_data[177]", "cl_data[178]", "cl_data[179]",
+    "cl_data[180]", "cl_data[181]", "cl_data[182]", "cl_data[183]", "cl_data[184]", "cl_data[185]",
+    "cl_data[186]", "cl_data[187]", "cl_data[188]", "cl_data[189]", "cl_data[190]", "cl_data[191]",
+    "cl_data[232]", "cl_data[233]", "cl_data[234]", "cl_data[235]", "cl_data[236]", "cl_data[237]",
+    "cl_data[238]", "cl_data[239]", "cl_data[240]", "cl_data[241]", "cl_data[242]", "cl_data[243]",
+    "cl_data[244]", "cl_data[245]", "cl_data[246]", "cl_data[247]", "cl_data[248]", "cl_data[249]",
+    "cl_data[250]", "cl_data[251]", "cl_data[252]", "cl_data[253]", "cl_data[254]", "cl_data[255]",
+]
+reason = "bits 63:40 of each cluster word carry the clustering partition's flags, which this block does not use"
+
+# In functional mode scan_en is held at 0, so the tiles' scan muxes block scan_in.
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["u_tile_*.scan_in"]
+modes = ["func"]
+reason = "scan_in reaches only the tiles' scan inputs, which their scan muxes block while scan_en is 0 in functional mode"
+
+# Bump feed points, written by 'make top-bumps' (flow/abelia_sc/bumps.tcl)
+# from the final layout; regenerate them when the grid or the die changes.
+[power]
+sources.VDD = [["M9", 9.160, 10.160], ["M9", 9.160, 16.160], ["M9", 9.160, 22.160], ["M9", 15.160, 10.160], ["M9", 15.160, 16.160], ["M9", 15.160, 22.160], ["M9", 21.160, 10.160], ["M9", 21.160, 16.160], ["M9", 21.160, 22.160], ["M9", 69.160, 10.160], ["M9", 69.160, 16.160], ["M9", 69.160, 22.160], ["M9", 75.160, 10.160], ["M9", 75.160, 16.160], ["M9", 75.160, 22.160], ["M9", 81.160, 10.160], ["M9", 81.160, 16.160], ["M9", 81.160, 22.160], ["M9", 129.160, 10.160], ["M9", 129.160, 16.160], ["M9", 129.160, 22.160], ["M9", 135.160, 10.160], ["M9", 135.160, 16.160], ["M9", 135.160, 22.160], ["M9", 141.160, 10.160], ["M9", 141.160, 16.160], ["M9", 141.160, 22.160], ["M9", 189.160, 10.160], ["M9", 189.160, 16.160], ["M9", 189.160, 22.160], ["M9", 195.160, 10.160], ["M9", 195.160, 16.160], ["M9", 195.160, 22.160], ["M9", 201.160, 10.160], ["M9", 201.160, 16.160], ["M9", 201.160, 22.160], ["M9", 249.160, 10.160], ["M9", 249.160, 16.160], ["M9", 249.160, 22.160], ["M9", 255.160, 10.160], ["M9", 255.160, 16.160], ["M9", 255.160, 22.160], ["M9", 261.160, 10.160], ["M9", 261.160, 16.160], ["M9", 261.160, 22.160], ["M9", 309.160, 10.160], ["M9", 309.160, 16.160], ["M9", 309.160, 22.160], ["M9", 315.160, 10.160], ["M9", 315.160, 16.160], ["M9", 315.160, 22.160], ["M9", 321.160, 10.160], ["M9", 321.160, 16.160], ["M9", 321.160, 22.160], ["M9", 369.160, 10.160], ["M9", 369.160, 16.160], ["M9", 369.160, 22.160], ["M9", 375.160, 10.160], ["M9", 375.160, 16.160], ["M9", 375.160, 22.160], ["M9", 381.160, 10.160], ["M9", 381.160, 16.160], ["M9", 381.160, 22.160], ["M9", 39.160, 40.160], ["M9", 39.160, 46.160], ["M9", 39.160, 52.160], ["M9", 45.160, 40.160], ["M9", 45.160, 46.160], ["M9", 45.160, 52.160], ["M9", 51.160, 40.160], ["M9", 51.160, 46.160], ["M9", 51.160, 52.160], ["M9", 99.160, 40.160], ["M9", 99.160, 46.160], ["M9", 99.160, 52.160], ["M9", 105.160, 40.160], ["M9", 105.160, 46.160], ["M9", 105.160, 52.160], ["M9", 111.160, 40.160], ["M9", 111.160, 46.160], ["M9", 111.160, 52.160], ["M9", 159.160, 40.160], ["M9", 159.160, 46.160], ["M9", 159.160, 52.160], ["M9", 165.160, 40.160], ["M9", 165.160, 46.160], ["M9", 165.160, 52.160], ["M9", 171.160, 40.160], ["M9", 171.160, 46.160], ["M9", 171.160, 52.160], ["M9", 219.160, 40.160], ["M9", 219.160, 46.160], ["M9", 219.160, 52.160], ["M9", 225.160, 40.160], ["M9", 225.160, 46.160], ["M9", 225.160, 52.160], ["M9", 231.160, 40.160], ["M9", 231.160, 46.160], ["M9", 231.160, 52.160], ["M9", 279.160, 40.160], ["M9", 279.160, 46.160], ["M9", 279.160, 52.160], ["M9", 285.160, 40.160], ["M9", 285.160, 46.160], ["M9", 285.160, 52.160], ["M9", 291.160, 40.160], ["M9", 291.160, 46.160], ["M9", 291.160, 52.160], ["M9", 339.160, 40.160], ["M9", 339.160, 46.160], ["M9", 339.160, 52.160], ["M9", 345.160, 40.160], ["M9", 345.160, 46.160], ["M9", 345.160, 52.160], ["M9", 351.160, 40.160], ["M9", 351.160, 46.160], ["M9", 351.160, 52.160], ["M9", 399.160, 40.160], ["M9", 399.160, 46.160], ["M9", 399.160, 52.160], ["M9", 405.160, 40.160], ["M9", 405.160, 46.160], ["M9", 405.160, 52.160], ["M9", 411.160, 40.160], ["M9", 411.160, 46.160], ["M9", 411.160, 52.160], ["M9", 9.160, 70.160], ["M9", 9.160, 76.160], ["M9", 9.160, 82.160], ["M9", 15.160, 70.160], ["M9", 15.160, 76.160], ["M9", 15.160, 82.160], ["M9", 21.160, 70.160], ["M9", 21.160, 76.160], ["M9", 21.160, 82.160], ["M9", 69.160, 70.160], ["M9", 69.160, 76.160], ["M9", 69.160, 82.160], ["M9", 75.160, 70.160], ["M9", 75.160, 76.160], ["M9", 75.160, 82.160], ["M9", 81.160, 70.160], ["M9", 81.160, 76.160], ["M9", 81.160, 82.160], ["M9", 129.160, 70.160], ["M9", 129.160, 76.160], ["M9", 129.160, 82.160], ["M9", 135.160, 70.160], ["M9", 135.160, 76.160], ["M9", 135.160, 82.160], ["M9", 141.160, 70.160], ["M9", 141.160, 76.160], ["M9", 141.160, 82.160], ["M9", 189.160, 70.160], ["M9", 189.160, 76.160], ["M9", 189.160, 82.160], ["M9", 195.160, 70.160], ["M9", 195.160, 76.160], ["M9", 195.160, 82.160], ["M9", 201.160, 70.160], ["M9", 201.160, 76.160], ["M9", 201.160, 82.160], ["M9", 249.160, 70.160], ["M9", 249.160, 76.160], ["M9", 249.160, 82.160], ["M9", 255.160, 70.160], ["M9", 255.160, 76.160], ["M9", 255.160, 82.160], ["M9", 261.160, 70.160], ["M9", 261.160, 76.160], ["M9", 261.160, 82.160], ["M9", 309.160, 70.160], ["M9", 309.160, 76.160], ["M9", 309.160, 82.160], ["M9", 315.160, 70.160], ["M9", 315.160, 76.160], ["M9", 315.160, 82.160], ["M9", 321.160, 70.160], ["M9", 321.160, 76.160], ["M9", 321.160, 82.160], ["M9", 369.160, 70.160], ["M9", 369.160, 76.160], ["M9", 369.160, 82.160], ["M9", 375.160, 70.160], ["M9", 375.160, 76.160], ["M9", 375.160, 82.160], ["M9", 381.160, 70.160], ["M9", 381.160, 76.160], ["M9", 381.160, 82.160], ["M9", 39.160, 100.160], ["M9", 39.160, 106.160], ["M9", 39.160, 112.160], ["M9", 45.160, 100.160], ["M9", 45.160, 106.160], ["M9", 45.160, 112.160], ["M9", 51.160, 100.160], ["M9", 51.160, 106.160], ["M9", 51.160, 112.160], ["M9", 99.160, 100.160], ["M9", 99.160, 106.160], ["M9", 99.160, 112.160], ["M9", 105.160, 100.160], ["M9", 105.160, 106.160], ["M9", 105.160, 112.160], ["M9", 111.160, 100.160], ["M9", 111.160, 106.160], ["M9", 111.160, 112.160], ["M9", 159.160, 100.160], ["M9", 159.160, 106.160], ["M9", 159.160, 112.160], ["M9", 165.160, 100.160], ["M9", 165.160, 106.160], ["M9", 165.160, 112.160], ["M9", 171.160, 100.160], ["M9", 171.160, 106.160], ["M9", 171.160, 112.160], ["M9", 219.160, 100.160], ["M9", 219.160, 106.160], ["M9", 219.160, 112.160], ["M9", 225.160, 100.160], ["M9", 225.160, 106.160], ["M9", 225.160, 112.160], ["M9", 231.160, 100.160], ["M9", 231.160, 106.160], ["M9", 231.160, 112.160], ["M9", 279.160, 100.160], ["M9", 279.160, 106.160], ["M9", 279.160, 112.160], ["M9", 285.160, 100.160], ["M9", 285.160, 106.160], ["M9", 285.160, 112.160], ["M9", 291.160, 100.160], ["M9", 291.160, 106.160], ["M9", 291.160, 112.160], ["M9", 339.160, 100.160], ["M9", 339.160, 106.160], ["M9", 339.160, 112.160], ["M9", 345.160, 100.160], ["M9", 345.160, 106.160], ["M9", 345.160, 112.160], ["M9", 351.160, 100.160], ["M9", 351.160, 106.160], ["M9", 351.160, 112.160], ["M9", 399.160, 100.160], ["M9", 399.160, 106.160], ["M9", 399.160, 112.160], ["M9", 405.160, 100.160], ["M9", 405.160, 106.160], ["M9", 405.160, 112.160], ["M9", 411.160, 100.160], ["M9", 411.160, 106.160], ["M9", 411.160, 112.160], ["M9", 9.160, 130.160], ["M9", 9.160, 136.160], ["M9", 9.160, 142.160], ["M9", 15.160, 130.160], ["M9", 15.160, 136.160], ["M9", 15.160, 142.160], ["M9", 21.160, 130.160], ["M9", 21.160, 136.160], ["M9", 21.160, 142.160], ["M9", 69.160, 130.160], ["M9", 69.160, 136.160], ["M9", 69.160, 142.160], ["M9", 75.160, 130.160], ["M9", 75.160, 136.160], ["M9", 75.160, 142.160], ["M9", 81.160, 130.160], ["M9", 81.160, 136.160], ["M9", 81.160, 142.160], ["M9", 129.160, 130.160], ["M9", 129.160, 136.160], ["M9", 129.160, 142.160], ["M9", 135.160, 130.160], ["M9", 135.160, 136.160], ["M9", 135.160, 142.160], ["M9", 141.160, 130.160], ["M9", 141.160, 136.160], ["M9", 141.160, 142.160], ["M9", 189.160, 130.160], ["M9", 189.160, 136.160], ["M9", 189.160, 142.160], ["M9", 195.160, 130.160], ["M9", 195.160, 136.160], ["M9", 195.160, 142.160], ["M9", 201.160, 130.160], ["M9", 201.160, 136.160], ["M9", 201.160, 142.160], ["M9", 249.160, 130.160], ["M9", 249.160, 136.160], ["M9", 249.160, 142.160], ["M9", 255.160, 130.160], ["M9", 255.160, 136.160], ["M9", 255.160, 142.160], ["M9", 261.160, 130.160], ["M9", 261.160, 136.160], ["M9", 261.160, 142.160], ["M9", 309.160, 130.160], ["M9", 309.160, 136.160], ["M9", 309.160, 142.160], ["M9", 315.160, 130.160], ["M9", 315.160, 136.160], ["M9", 315.160, 142.160], ["M9", 321.160, 130.160], ["M9", 321.160, 136.160], ["M9", 321.160, 142.160], ["M9", 369.160, 130.160], ["M9", 369.160, 136.160], ["M9", 369.160, 142.160], ["M9", 375.160, 130.160], ["M9", 375.160, 136.160], ["M9", 375.160, 142.160], ["M9", 381.160, 130.160], ["M9", 381.160, 136.160], ["M9", 381.160, 142.160], ["M9", 39.160, 160.160], ["M9", 39.160, 166.160], ["M9", 39.160, 172.160], ["M9", 45.160, 160.160], ["M9", 45.160, 166.160], ["M9", 45.160, 172.160], ["M9", 51.160, 160.160], ["M9", 51.160, 166.160], ["M9", 51.160, 172.160], ["M9", 99.160, 160.160], ["M9", 99.160, 166.160], ["M9", 99.160, 172.160], ["M9", 105.160, 160.160], ["M9", 105.160, 166.160], ["M9", 105.160, 172.160], ["M9", 111.160, 160.160], ["M9", 111.160, 166.160], ["M9", 111.160, 172.160], ["M9", 159.160, 160.160], ["M9", 159.160, 166.160], ["M9", 159.160, 172.160], ["M9", 165.160, 160.160], ["M9", 165.160, 166.160], ["M9", 165.160, 172.160], ["M9", 171.160, 160.160], ["M9", 171.160, 166.160], ["M9", 171.160, 172.160], ["M9", 219.160, 160.160], ["M9", 219.160, 166.160], ["M9", 219.160, 172.160], ["M9", 225.160, 160.160], ["M9", 225.160, 166.160], ["M9", 225.160, 172.160], ["M9", 231.160, 160.160], ["M9", 231.160, 166.160], ["M9", 231.160, 172.160], ["M9", 279.160, 160.160], ["M9", 279.160, 166.160], ["M9", 279.160, 172.160], ["M9", 285.160, 160.160], ["M9", 285.160, 166.160], ["M9", 285.160, 172.160], ["M9", 291.160, 160.160], ["M9", 291.160, 166.160], ["M9", 291.160, 172.160], ["M9", 339.160, 160.160], ["M9", 339.160, 166.160], ["M9", 339.160, 172.160], ["M9", 345.160, 160.160], ["M9", 345.160, 166.160], ["M9", 345.160, 172.160], ["M9", 351.160, 160.160], ["M9", 351.160, 166.160], ["M9", 351.160, 172.160], ["M9", 399.160, 160.160], ["M9", 399.160, 166.160], ["M9", 399.160, 172.160], ["M9", 405.160, 160.160], ["M9", 405.160, 166.160], ["M9", 405.160, 172.160], ["M9", 411.160, 160.160], ["M9", 411.160, 166.160], ["M9", 411.160, 172.160]]
+sources.VSS = [["M9", 36.160, 10.160], ["M9", 36.160, 16.160], ["M9", 36.160, 22.160], ["M9", 42.160, 10.160], ["M9", 42.160, 16.160], ["M9", 42.160, 22.160], ["M9", 48.160, 10.160], ["M9", 48.160, 16.160], ["M9", 48.160, 22.160], ["M9", 54.160, 10.160], ["M9", 54.160, 16.160], ["M9", 54.160, 22.160], ["M9", 96.160, 10.160], ["M9", 96.160, 16.160], ["M9", 96.160, 22.160], ["M9", 102.160, 10.160], ["M9", 102.160, 16.160], ["M9", 102.160, 22.160], ["M9", 108.160, 10.160], ["M9", 108.160, 16.160], ["M9", 108.160, 22.160], ["M9", 114.160, 10.160], ["M9", 114.160, 16.160], ["M9", 114.160, 22.160], ["M9", 156.160, 10.160], ["M9", 156.160, 16.160], ["M9", 156.160, 22.160], ["M9", 162.160, 10.160], ["M9", 162.160, 16.160], ["M9", 162.160, 22.160], ["M9", 168.160, 10.160], ["M9", 168.160, 16.160], ["M9", 168.160, 22.160], ["M9", 174.160, 10.160], ["M9", 174.160, 16.160], ["M9", 174.160, 22.160], ["M9", 216.160, 10.160], ["M9", 216.160, 16.160], ["M9", 216.160, 22.160], ["M9", 222.160, 10.160], ["M9", 222.160, 16.160], ["M9", 222.160, 22.160], ["M9", 228.160, 10.160], ["M9", 228.160, 16.160], ["M9", 228.160, 22.160], ["M9", 234.160, 10.160], ["M9", 234.160, 16.160], ["M9", 234.160, 22.160], ["M9", 276.160, 10.160], ["M9", 276.160, 16.160], ["M9", 276.160, 22.160], ["M9", 282.160, 10.160], ["M9", 282.160, 16.160], ["M9", 282.160, 22.160], ["M9", 288.160, 10.160], ["M9", 288.160, 16.160], ["M9", 288.160, 22.160], ["M9", 294.160, 10.160], ["M9", 294.160, 16.160], ["M9", 294.160, 22.160], ["M9", 336.160, 10.160], ["M9", 336.160, 16.160], ["M9", 336.160, 22.160], ["M9", 342.160, 10.160], ["M9", 342.160, 16.160], ["M9", 342.160, 22.160], ["M9", 348.160, 10.160], ["M9", 348.160, 16.160], ["M9", 348.160, 22.160], ["M9", 354.160, 10.160], ["M9", 354.160, 16.160], ["M9", 354.160, 22.160], ["M9", 396.160, 10.160], ["M9", 396.160, 16.160], ["M9", 396.160, 22.160], ["M9", 402.160, 10.160], ["M9", 402.160, 16.160], ["M9", 402.160, 22.160], ["M9", 408.160, 10.160], ["M9", 408.160, 16.160], ["M9", 408.160, 22.160], ["M9", 414.160, 10.160], ["M9", 414.160, 16.160], ["M9", 414.160, 22.160], ["M9", 6.160, 40.160], ["M9", 6.160, 46.160], ["M9", 6.160, 52.160], ["M9", 12.160, 40.160], ["M9", 12.160, 46.160], ["M9", 12.160, 52.160], ["M9", 18.160, 40.160], ["M9", 18.160, 46.160], ["M9", 18.160, 52.160], ["M9", 24.160, 40.160], ["M9", 24.160, 46.160], ["M9", 24.160, 52.160], ["M9", 66.160, 40.160], ["M9", 66.160, 46.160], ["M9", 66.160, 52.160], ["M9", 72.160, 40.160], ["M9", 72.160, 46.160], ["M9", 72.160, 52.160], ["M9", 78.160, 40.160], ["M9", 78.160, 46.160], ["M9", 78.160, 52.160], ["M9", 84.160, 40.160], ["M9", 84.160, 46.160], ["M9", 84.160, 52.160], ["M9", 126.160, 40.160], ["M9", 126.160, 46.160], ["M9", 126.160, 52.160], ["M9", 132.160, 40.160], ["M9", 132.160, 46.160], ["M9", 132.160, 52.160], ["M9", 138.160, 40.160], ["M9", 138.160, 46.160], ["M9", 138.160, 52.160], ["M9", 144.160, 40.160], ["M9", 144.160, 46.160], ["M9", 144.160, 52.160], ["M9", 186.160, 40.160], ["M9", 186.160, 46.160], ["M9", 186.160, 52.160], ["M9", 192.160, 40.160], ["M9", 192.160, 46.160], ["M9", 192.160, 52.160], ["M9", 198.160, 40.160], ["M9", 198.160, 46.160], ["M9", 198.160, 52.160], ["M9", 204.160, 40.160], ["M9", 204.160, 46.160], ["M9", 204.160, 52.160], ["M9", 246.160, 40.160], ["M9", 246.160, 46.160], ["M9", 246.160, 52.160], ["M9", 252.160, 40.160], ["M9", 252.160, 46.160], ["M9", 252.160, 52.160], ["M9", 258.160, 40.160], ["M9", 258.160, 46.160], ["M9", 258.160, 52.160], ["M9", 264.160, 40.160], ["M9", 264.160, 46.160], ["M9", 264.160, 52.160], ["M9", 306.160, 40.160], ["M9", 306.160, 46.160], ["M9", 306.160, 52.160], ["M9", 312.160, 40.160], ["M9", 312.160, 46.160], ["M9", 312.160, 52.160], ["M9", 318.160, 40.160], ["M9", 318.160, 46.160], ["M9", 318.160, 52.160], ["M9", 324.160, 40.160], ["M9", 324.160, 46.160], ["M9", 324.160, 52.160], ["M9", 366.160, 40.160], ["M9", 366.160, 46.160], ["M9", 366.160, 52.160], ["M9", 372.160, 40.160], ["M9", 372.160, 46.160], ["M9", 372.160, 52.160], ["M9", 378.160, 40.160], ["M9", 378.160, 46.160], ["M9", 378.160, 52.160], ["M9", 384.160, 40.160], ["M9", 384.160, 46.160], ["M9", 384.160, 52.160], ["M9", 36.160, 70.160], ["M9", 36.160, 76.160], ["M9", 36.160, 82.160], ["M9", 42.160, 70.160], ["M9", 42.160, 76.160], ["M9", 42.160, 82.160], ["M9", 48.160, 70.160], ["M9", 48.160, 76.160], ["M9", 48.160, 82.160], ["M9", 54.160, 70.160], ["M9", 54.160, 76.160], ["M9", 54.160, 82.160], ["M9", 96.160, 70.160], ["M9", 96.160, 76.160], ["M9", 96.160, 82.160], ["M9", 102.160, 70.160], ["M9", 102.160, 76.160], ["M9", 102.160, 82.160], ["M9", 108.160, 70.160], ["M9", 108.160, 76.160], ["M9", 108.160, 82.160], ["M9", 114.160, 70.160], ["M9", 114.160, 76.160], ["M9", 114.160, 82.160], ["M9", 156.160, 70.160], ["M9", 156.160, 76.160], ["M9", 156.160, 82.160], ["M9", 162.160, 70.160], ["M9", 162.160, 76.160], ["M9", 162.160, 82.160], ["M9", 168.160, 70.160], ["M9", 168.160, 76.160], ["M9", 168.160, 82.160], ["M9", 174.160, 70.160], ["M9", 174.160, 76.160], ["M9", 174.160, 82.160], ["M9", 216.160, 70.160], ["M9", 216.160, 76.160], ["M9", 216.160, 82.160], ["M9", 222.160, 70.160], ["M9", 222.160, 76.160], ["M9", 222.160, 82.160], ["M9", 228.160, 70.160], ["M9", 228.160, 76.160], ["M9", 228.160, 82.160], ["M9", 234.160, 70.160], ["M9", 234.160, 76.160], ["M9", 234.160, 82.160], ["M9", 276.160, 70.160], ["M9", 276.160, 76.160], ["M9", 276.160, 82.160], ["M9", 282.160, 70.160], ["M9", 282.160, 76.160], ["M9", 282.160, 82.160], ["M9", 288.160, 70.160], ["M9", 288.160, 76.160], ["M9", 288.160, 82.160], ["M9", 294.160, 70.160], ["M9", 294.160, 76.160], ["M9", 294.160, 82.160], ["M9", 336.160, 70.160], ["M9", 336.160, 76.160], ["M9", 336.160, 82.160], ["M9", 342.160, 70.160], ["M9", 342.160, 76.160], ["M9", 342.160, 82.160], ["M9", 348.160, 70.160], ["M9", 348.160, 76.160], ["M9", 348.160, 82.160], ["M9", 354.160, 70.160], ["M9", 354.160, 76.160], ["M9", 354.160, 82.160], ["M9", 396.160, 70.160], ["M9", 396.160, 76.160], ["M9", 396.160, 82.160], ["M9", 402.160, 70.160], ["M9", 402.160, 76.160], ["M9", 402.160, 82.160], ["M9", 408.160, 70.160], ["M9", 408.160, 76.160], ["M9", 408.160, 82.160], ["M9", 414.160, 70.160], ["M9", 414.160, 76.160], ["M9", 414.160, 82.160], ["M9", 6.160, 100.160], ["M9", 6.160, 106.160], ["M9", 6.160, 112.160], ["M9", 12.160, 100.160], ["M9", 12.160, 106.160], ["M9", 12.160, 112.160], ["M9", 18.160, 100.160], ["M9", 18.160, 106.160], ["M9", 18.160, 112.160], ["M9", 24.160, 100.160], ["M9", 24.160, 106.160], ["M9", 24.160, 112.160], ["M9", 66.160, 100.160], ["M9", 66.160, 106.160], ["M9", 66.160, 112.160], ["M9", 72.160, 100.160], ["M9", 72.160, 106.160], ["M9", 72.160, 112.160], ["M9", 78.160, 100.160], ["M9", 78.160, 106.160], ["M9", 78.160, 112.160], ["M9", 84.160, 100.160], ["M9", 84.160, 106.160], ["M9", 84.160, 112.160], ["M9", 126.160, 100.160], ["M9", 126.160, 106.160], ["M9", 126.160, 112.160], ["M9", 132.160, 100.160], ["M9", 132.160, 106.160], ["M9", 132.160, 112.160], ["M9", 138.160, 100.160], ["M9", 138.160, 106.160], ["M9", 138.160, 112.160], ["M9", 144.160, 100.160], ["M9", 144.160, 106.160], ["M9", 144.160, 112.160], ["M9", 186.160, 100.160], ["M9", 186.160, 106.160], ["M9", 186.160, 112.160], ["M9", 192.160, 100.160], ["M9", 192.160, 106.160], ["M9", 192.160, 112.160], ["M9", 198.160, 100.160], ["M9", 198.160, 106.160], ["M9", 198.160, 112.160], ["M9", 204.160, 100.160], ["M9", 204.160, 106.160], ["M9", 204.160, 112.160], ["M9", 246.160, 100.160], ["M9", 246.160, 106.160], ["M9", 246.160, 112.160], ["M9", 252.160, 100.160], ["M9", 252.160, 106.160], ["M9", 252.160, 112.160], ["M9", 258.160, 100.160], ["M9", 258.160, 106.160], ["M9", 258.160, 112.160], ["M9", 264.160, 100.160], ["M9", 264.160, 106.160], ["M9", 264.160, 112.160], ["M9", 306.160, 100.160], ["M9", 306.160, 106.160], ["M9", 306.160, 112.160], ["M9", 312.160, 100.160], ["M9", 312.160, 106.160], ["M9", 312.160, 112.160], ["M9", 318.160, 100.160], ["M9", 318.160, 106.160], ["M9", 318.160, 112.160], ["M9", 324.160, 100.160], ["M9", 324.160, 106.160], ["M9", 324.160, 112.160], ["M9", 366.160, 100.160], ["M9", 366.160, 106.160], ["M9", 366.160, 112.160], ["M9", 372.160, 100.160], ["M9", 372.160, 106.160], ["M9", 372.160, 112.160], ["M9", 378.160, 100.160], ["M9", 378.160, 106.160], ["M9", 378.160, 112.160], ["M9", 384.160, 100.160], ["M9", 384.160, 106.160], ["M9", 384.160, 112.160], ["M9", 36.160, 130.160], ["M9", 36.160, 136.160], ["M9", 36.160, 142.160], ["M9", 42.160, 130.160], ["M9", 42.160, 136.160], ["M9", 42.160, 142.160], ["M9", 48.160, 130.160], ["M9", 48.160, 136.160], ["M9", 48.160, 142.160], ["M9", 54.160, 130.160], ["M9", 54.160, 136.160], ["M9", 54.160, 142.160], ["M9", 96.160, 130.160], ["M9", 96.160, 136.160], ["M9", 96.160, 142.160], ["M9", 102.160, 130.160], ["M9", 102.160, 136.160], ["M9", 102.160, 142.160], ["M9", 108.160, 130.160], ["M9", 108.160, 136.160], ["M9", 108.160, 142.160], ["M9", 114.160, 130.160], ["M9", 114.160, 136.160], ["M9", 114.160, 142.160], ["M9", 156.160, 130.160], ["M9", 156.160, 136.160], ["M9", 156.160, 142.160], ["M9", 162.160, 130.160], ["M9", 162.160, 136.160], ["M9", 162.160, 142.160], ["M9", 168.160, 130.160], ["M9", 168.160, 136.160], ["M9", 168.160, 142.160], ["M9", 174.160, 130.160], ["M9", 174.160, 136.160], ["M9", 174.160, 142.160], ["M9", 216.160, 130.160], ["M9", 216.160, 136.160], ["M9", 216.160, 142.160], ["M9", 222.160, 130.160], ["M9", 222.160, 136.160], ["M9", 222.160, 142.160], ["M9", 228.160, 130.160], ["M9", 228.160, 136.160], ["M9", 228.160, 142.160], ["M9", 234.160, 130.160], ["M9", 234.160, 136.160], ["M9", 234.160, 142.160], ["M9", 276.160, 130.160], ["M9", 276.160, 136.160], ["M9", 276.160, 142.160], ["M9", 282.160, 130.160], ["M9", 282.160, 136.160], ["M9", 282.160, 142.160], ["M9", 288.160, 130.160], ["M9", 288.160, 136.160], ["M9", 288.160, 142.160], ["M9", 294.160, 130.160], ["M9", 294.160, 136.160], ["M9", 294.160, 142.160], ["M9", 336.160, 130.160], ["M9", 336.160, 136.160], ["M9", 336.160, 142.160], ["M9", 342.160, 130.160], ["M9", 342.160, 136.160], ["M9", 342.160, 142.160], ["M9", 348.160, 130.160], ["M9", 348.160, 136.160], ["M9", 348.160, 142.160], ["M9", 354.160, 130.160], ["M9", 354.160, 136.160], ["M9", 354.160, 142.160], ["M9", 396.160, 130.160], ["M9", 396.160, 136.160], ["M9", 396.160, 142.160], ["M9", 402.160, 130.160], ["M9", 402.160, 136.160], ["M9", 402.160, 142.160], ["M9", 408.160, 130.160], ["M9", 408.160, 136.160], ["M9", 408.160, 142.160], ["M9", 414.160, 130.160], ["M9", 414.160, 136.160], ["M9", 414.160, 142.160], ["M9", 6.160, 160.160], ["M9", 6.160, 166.160], ["M9", 6.160, 172.160], ["M9", 12.160, 160.160], ["M9", 12.160, 166.160], ["M9", 12.160, 172.160], ["M9", 18.160, 160.160], ["M9", 18.160, 166.160], ["M9", 18.160, 172.160], ["M9", 24.160, 160.160], ["M9", 24.160, 166.160], ["M9", 24.160, 172.160], ["M9", 66.160, 160.160], ["M9", 66.160, 166.160], ["M9", 66.160, 172.160], ["M9", 72.160, 160.160], ["M9", 72.160, 166.160], ["M9", 72.160, 172.160], ["M9", 78.160, 160.160], ["M9", 78.160, 166.160], ["M9", 78.160, 172.160], ["M9", 84.160, 160.160], ["M9", 84.160, 166.160], ["M9", 84.160, 172.160], ["M9", 126.160, 160.160], ["M9", 126.160, 166.160], ["M9", 126.160, 172.160], ["M9", 132.160, 160.160], ["M9", 132.160, 166.160], ["M9", 132.160, 172.160], ["M9", 138.160, 160.160], ["M9", 138.160, 166.160], ["M9", 138.160, 172.160], ["M9", 144.160, 160.160], ["M9", 144.160, 166.160], ["M9", 144.160, 172.160], ["M9", 186.160, 160.160], ["M9", 186.160, 166.160], ["M9", 186.160, 172.160], ["M9", 192.160, 160.160], ["M9", 192.160, 166.160], ["M9", 192.160, 172.160], ["M9", 198.160, 160.160], ["M9", 198.160, 166.160], ["M9", 198.160, 172.160], ["M9", 204.160, 160.160], ["M9", 204.160, 166.160], ["M9", 204.160, 172.160], ["M9", 246.160, 160.160], ["M9", 246.160, 166.160], ["M9", 246.160, 172.160], ["M9", 252.160, 160.160], ["M9", 252.160, 166.160], ["M9", 252.160, 172.160], ["M9", 258.160, 160.160], ["M9", 258.160, 166.160], ["M9", 258.160, 172.160], ["M9", 264.160, 160.160], ["M9", 264.160, 166.160], ["M9", 264.160, 172.160], ["M9", 306.160, 160.160], ["M9", 306.160, 166.160], ["M9", 306.160, 172.160], ["M9", 312.160, 160.160], ["M9", 312.160, 166.160], ["M9", 312.160, 172.160], ["M9", 318.160, 160.160], ["M9", 318.160, 166.160], ["M9", 318.160, 172.160], ["M9", 324.160, 160.160], ["M9", 324.160, 166.160], ["M9", 324.160, 172.160], ["M9", 366.160, 160.160], ["M9", 366.160, 166.160], ["M9", 366.160, 172.160], ["M9", 372.160, 160.160], ["M9", 372.160, 166.160], ["M9", 372.160, 172.160], ["M9", 378.160, 160.160], ["M9", 378.160, 166.160], ["M9", 378.160, 172.160], ["M9", 384.160, 160.160], ["M9", 384.160, 166.160], ["M9", 384.160, 172.160]]
