@@ -128,6 +128,7 @@ boundary-slack:
 HANDOFF = build/handoff
 TOP_SIGNOFF_DIR = build/signoff/abelia_sc
 TILE_SIGNOFF_DIR = build/signoff/road_tile
+TOP_SIGNOFF_SPEFS = $(foreach corner,SS TT FF,TOP_SPEF_$(corner)=$(TOP_SIGNOFF_DIR)/parasitics/$(corner).spef)
 TOP_TYPICAL_LIBS = $(KIT_TYPICAL_LIBS) $(TOP_TILE_VIEWS)/road_tile_typical.lib $(TOP_SRAM_LIB)
 
 views:
@@ -146,7 +147,7 @@ views:
 	done
 	cp $(TOP_SIGNED_GDS) $(HANDOFF)/abelia_sc.gds
 	cp $(TOP_SIGNOFF_DIR)/parasitics/SS.spef $(HANDOFF)/abelia_sc.spef
-	HANDOFF_DIR=$(HANDOFF) TOP_NETLIST=$(HANDOFF)/abelia_sc.v sta -no_splash -exit scripts/handoff_sdc.tcl \
+	HANDOFF_DIR=$(HANDOFF) TOP_NETLIST=$(HANDOFF)/abelia_sc.v $(TOP_SIGNOFF_SPEFS) sta -no_splash -exit scripts/handoff_sdc.tcl \
 		> $(HANDOFF)/logs/sdc.log 2>&1
 	cp $(TILE_GDS) $(TILE_VIEWS)/road_tile.lef $(HANDOFF)/
 	cp $(TILE_VIEWS)/road_tile_slow.lib $(TILE_VIEWS)/road_tile_typical.lib $(TILE_VIEWS)/road_tile_fast.lib $(HANDOFF)/
@@ -182,6 +183,7 @@ handoff-timing:
 				*) settings="HANDOFF_MODE=$$run" ;; \
 			esac; \
 			if env $$settings HANDOFF_DIR=$(HANDOFF) TOP_NETLIST=$(HANDOFF)/abelia_sc.v HANDOFF_CORNER=$$corner \
+				$(TOP_SIGNOFF_SPEFS) SIGNOFF_REPORT=$(TOP_SIGNOFF_DIR)/report.json \
 				sta -threads 1 -no_splash -exit scripts/handoff_timing.tcl > $$log 2>&1; then \
 				echo "PASS $$run $$corner"; \
 			else \
@@ -194,9 +196,13 @@ handoff-timing:
 
 # Every level to GDS, its sign-off, then the project's checks
 # The flow stages stop the run when they fail. Sign-off and the checks run to
-# their end at both levels, and the run fails afterwards if any of them failed.
-# Thread counts stay pinned (TILE_THREADS, TOP_THREADS, SIGNOFF_JOBS), since a
-# layout repeats exactly only at the same count.
+# their end at every level, and the run fails afterwards if any of them failed.
+# Release 1.3's top and the strip mask ECO on it are signed off one after the
+# other, each at SIGNOFF_JOBS, since two top runs at once would not fit in the
+# memory. The project's checks of release 1.3's top run beside the ECO's
+# sign-off, on the outputs of its own. Thread counts stay pinned (TILE_THREADS,
+# TOP_THREADS, SIGNOFF_JOBS), since a layout repeats exactly only at the same
+# count.
 SIGNOFF_JOBS ?= 12
 SIGNOFF_ARGS ?=
 
@@ -204,12 +210,18 @@ signoff:
 	$(MAKE) tile-final tile-views
 	$(MAKE) top-place
 	$(MAKE) top-cts top-route top-final top-eco
+	$(MAKE) strip-mask-copy strip-mask-synth strip-mask-eco
 	failed=""; \
 	$(SIGNOFF) run signoff/road_tile.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || failed="$$failed road_tile"; \
 	$(SIGNOFF) run signoff/abelia_sc.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || failed="$$failed abelia_sc"; \
-	$(MAKE) floorplan-check || failed="$$failed floorplan-check"; \
-	$(MAKE) checks || failed="$$failed checks"; \
-	$(MAKE) hold-census || failed="$$failed hold-census"; \
+	mkdir -p $(CHECKS_DIR); \
+	( result=0; $(MAKE) floorplan-check || result=1; $(MAKE) checks || result=1; \
+		$(MAKE) hold-census || result=1; exit $$result ) > $(CHECKS_DIR)/release_1_3.log 2>&1 & base=$$!; \
+	$(SIGNOFF) run signoff/abelia_sc_strip_mask.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || failed="$$failed abelia_sc_strip_mask"; \
+	wait $$base || failed="$$failed checks"; \
+	cat $(CHECKS_DIR)/release_1_3.log; \
+	$(MAKE) strip-mask-checks || failed="$$failed strip-mask-checks"; \
+	$(MAKE) strip-mask-census || failed="$$failed strip-mask-census"; \
 	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi; \
 	echo "make signoff passed"
 

@@ -15,12 +15,65 @@ def = "build/strip_mask/eco/abelia_sc_strip_mask_final.def"
 gds = "build/strip_mask/eco/abelia_sc_strip_mask.gds"
 
 # The ECO starts from release 1.3's signed-off top (make top-eco), and keeps
-# its ports, pins, outline, placement and clock tree.
+# its ports, pins, outline, placement and clock tree. Excepted are the new
+# register and its clock gate, which join the register tree, and the cells
+# whose only function was the old cones of the changed registers and clock-gate
+# enables, which the patch sweeps; both lists are those of the patch report
+# that make strip-mask-eco writes (build/strip_mask/eco/patch.txt).
 [frozen]
 start = "build/abelia_sc/eco/abelia_sc_eco.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = []
-reason = "none"
+except = [
+    # new register u_config_regs.strip_mask and its clock gate u_mask_gate
+    "u_config_regs.strip_mask[0]$_SDFF_PP0_", "u_config_regs.u_mask_gate.u_icg",
+    "u_config_regs.strip_mask[1]$_SDFF_PP0_", "u_config_regs.strip_mask[2]$_SDFF_PP0_",
+    "u_config_regs.strip_mask[3]$_SDFF_PP0_", "u_config_regs.strip_mask[4]$_SDFF_PP0_",
+    "u_config_regs.strip_mask[5]$_SDFF_PP0_", "u_config_regs.strip_mask[6]$_SDFF_PP0_",
+    "u_config_regs.strip_mask[7]$_SDFF_PP0_",
+    # cells of the old cones that drive nothing once the changed ends are reconnected
+    "_38478_", "_38477_", "_38476_", "_38475_", "_38474_", "_38473_", "_38472_", "_38471_", "_41313_",
+    "_41312_", "_40037_", "_40187_", "_40185_", "_40182_", "_40179_", "_40176_", "_40172_", "_40036_",
+    "_40163_", "_40160_", "_40157_", "_40154_", "_40150_", "_40146_", "_40137_", "remap9711", "_40132_",
+    "_40128_", "_40035_", "_40125_", "_40121_", "_40112_", "_40110_", "_40107_", "_40103_", "_40099_",
+    "_40094_", "_40085_", "_40083_", "_40034_", "_40080_", "_40076_", "_40072_", "_40068_", "rebuffer4484",
+    "rebuffer4241", "_40059_", "_40057_", "_40054_", "_40050_", "_40046_", "rebuffer7273", "_40042_",
+    "_40014_", "_40033_", "remap9703", "_40028_", "remap9702", "_40024_", "rebuffer4239", "_40023_",
+    "_40022_", "_40020_", "_40019_", "_40018_", "_40017_", "_40016_", "_40015_", "_40003_", "remap9689",
+    "remap9688", "_39996_", "_40001_", "_39998_", "_39995_", "remap9906", "remap9884", "remap9883",
+    "_39992_", "_39988_", "load_slew11178", "rebuffer4487", "rebuffer4486", "rebuffer4485", "rebuffer4238",
+    "_40194_", "_40186_", "remap9700", "remap9681", "remap9680", "remap9657", "remap9656", "_40191_",
+    "_40181_", "_40190_", "_40178_", "_40177_", "_40189_", "_40175_", "_40174_", "_40173_", "_40188_",
+    "_40171_", "_40170_", "remap9910", "remap9909", "_40169_", "_40158_", "_40010_", "remap9685", "_40167_",
+    "_40156_", "remap9905", "remap9904", "_40166_", "_40153_", "_40152_", "remap9899", "_40165_", "_40149_",
+    "_40148_", "_40147_", "_40164_", "_40145_", "_31058_", "_40144_", "remap9885", "remap9712", "remap9710",
+    "_40141_", "remap9908", "remap9907", "remap9882", "remap9655", "remap9654", "_40140_", "_40127_",
+    "_40139_", "_40124_", "_40123_", "remap9630", "remap9629", "remap9628", "_40138_", "_40120_", "_40009_",
+    "_39994_", "remap9646", "remap9645", "_40119_", "_40111_", "_40118_", "remap9697", "remap9696",
+    "_40116_", "remap9903", "remap9902", "_40104_", "_40115_", "remap9695", "remap9694", "remap9886",
+    "_40114_", "remap9677", "remap9676", "remap9627", "remap9626", "_40095_", "_40113_", "_40093_",
+    "_40092_", "remap9889", "remap9707", "_40081_", "_40089_", "remap9706", "remap9705", "remap9675",
+    "remap9674", "_40088_", "_40075_", "_40074_", "remap9673", "remap9672", "_40008_", "_39991_", "_39990_",
+    "remap9879", "remap9622", "_40087_", "_40071_", "_40070_", "remap9651", "_40086_", "rebuffer4247",
+    "rebuffer4194", "_40067_", "_40066_", "_40058_", "_40065_", "remap9650", "remap9649", "rebuffer4248",
+    "_40063_", "_40053_", "_40052_", "_40051_", "_40062_", "remap9671", "remap9670", "remap9625",
+    "remap9624", "_40061_", "_40045_", "_40044_", "_40043_", "_40060_", "rebuffer4246", "rebuffer4197",
+    "_40041_", "_40040_", "_40032_", "rebuffer4245", "remap9892", "remap9891", "rebuffer4198", "remap9691",
+    "remap9690", "remap9868", "remap9648", "remap9647", "_40007_", "rebuffer4244", "_39984_", "remap9344",
+    "_34836_", "_34835_", "_34496_", "_34495_", "rebuffer4525", "_34494_", "_34493_", "_34491_", "_34490_",
+    "rebuffer3572", "_34489_", "rebuffer3570", "_34488_", "_30983_", "_30972_", "_30963_", "_30943_",
+    "_30931_", "_30921_", "rebuffer4490", "_30909_", "_30895_", "_31073_", "_31071_", "_31070_", "_31063_",
+    "_31060_", "_31051_", "_31048_", "_31039_", "_31037_", "remap9641", "_31028_", "_31026_", "_31025_",
+    "rebuffer4204", "_31017_", "_31014_", "_31013_", "_31006_", "_31003_", "remap9893", "load_slew11349",
+    "_30993_", "_30991_", "remap9890", "_31090_", "_31089_", "_31088_", "_30982_", "remap9348",
+    "rebuffer9825", "_31069_", "_31087_", "_31062_", "_31086_", "rebuffer4254", "remap9291", "remap9290",
+    "_31059_", "_31085_", "_30962_", "_30961_", "_31050_", "_31084_", "_31083_", "_31082_", "remap9642",
+    "_30942_", "_30941_", "_30940_", "_31081_", "_31080_", "_31035_", "_30930_", "_30929_", "_30928_",
+    "rebuffer7215", "_31079_", "_31078_", "_31024_", "_30920_", "remap9285", "remap9243", "remap9242",
+    "_30917_", "_30914_", "remap9284", "rebuffer9802", "remap9898", "remap9897", "remap9896", "remap9895",
+    "_31016_", "_30908_", "remap9346", "_31075_", "_31074_", "remap9640", "remap9887", "remap9878",
+    "remap9877", "_30868_", "_30867_", "_30858_",
+]
+reason = "the strip mask register and its clock gate are new sinks of the register tree, and the swept cells computed only the old next state of the 107 changed registers and 40 changed clock-gate enables, which the patched cones replace"
 
 # Targets of the ECO against release 1.3's clean run at 9a219cc
 [[goal]]

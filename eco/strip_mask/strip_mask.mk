@@ -102,7 +102,8 @@ strip-mask-checks:
 			failed="$$failed $$name"; \
 		fi; \
 	}; \
-	check scan_shift tclsh scripts/scan_shift.tcl abelia_sc $(STRIP_MASK_FINAL) $(TILE_SIGNOFF_DIR)/layout/final.v; \
+	check scan_shift_road_tile tclsh scripts/scan_shift.tcl road_tile $(TILE_SIGNOFF_DIR)/layout/final.v; \
+	check scan_shift_abelia_sc tclsh scripts/scan_shift.tcl abelia_sc $(STRIP_MASK_FINAL) $(TILE_SIGNOFF_DIR)/layout/final.v; \
 	check reset_xcheck env XCHECK_DESIGN=eco/strip_mask/design.json tools/xcheck.sh $(STRIP_MASK_CHECKS)/xcheck; \
 	check flat_timing_slow env FLAT_CORNER=slow TOP_NETLIST=$(STRIP_MASK_FINAL) \
 		TOP_SPEF_SLOW=$(STRIP_MASK_SIGNOFF_DIR)/parasitics/SS.spef FLAT_DIR=$(STRIP_MASK_CHECKS)/flat_timing \
@@ -119,3 +120,18 @@ strip-mask-census:
 	mkdir -p $(STRIP_MASK_CHECKS)
 	set -o pipefail; TILE_VIEWS=$(TILE_VIEWS) python3 scripts/hold_census.py --csv $(STRIP_MASK_CHECKS)/hold_census.csv \
 		road_tile=$(TILE_RESULTS)/6_final.v abelia_sc=$(STRIP_MASK_ECO)/abelia_sc_strip_mask.v | tee $(STRIP_MASK_CHECKS)/hold_census.txt
+
+# Hand-off of the ECO build, in a folder of its own beside release 1.3's
+# The recipes are those of make views and make handoff-timing, on the ECO's
+# layout, its sign-off and its checks.
+STRIP_MASK_HANDOFF = build/handoff_strip_mask
+STRIP_MASK_HANDOFF_VARS = HANDOFF=$(STRIP_MASK_HANDOFF) TOP_SIGNED_ODB=$(STRIP_MASK_ODB) \
+	TOP_SIGNED_GDS=$(STRIP_MASK_GDS) TOP_SIGNOFF_DIR=$(STRIP_MASK_SIGNOFF_DIR) CHECKS_DIR=$(STRIP_MASK_CHECKS)
+
+.PHONY: views-strip-mask handoff-timing-strip-mask
+
+views-strip-mask:
+	$(MAKE) --no-print-directory views $(STRIP_MASK_HANDOFF_VARS)
+
+handoff-timing-strip-mask:
+	$(MAKE) --no-print-directory handoff-timing $(STRIP_MASK_HANDOFF_VARS)
