@@ -78,6 +78,9 @@ strip-mask-eco: $(STRIP_MASK_NETLIST)
 	$(TOP_FLOW) FLOW_VARIANT=strip_mask do-6_report do-gds
 	cp $(STRIP_MASK_RESULTS)/6_final.def $(STRIP_MASK_DEF)
 	cp $(STRIP_MASK_RESULTS)/6_final.gds $(STRIP_MASK_GDS)
+	python3 scripts/eco_reroute.py $(TOP_SIGNED_DEF) $(STRIP_MASK_DEF) $(STRIP_MASK_ECO)/unrouted_nets.txt \
+		> $(STRIP_MASK_ECO)/rerouted.txt
+	head -2 $(STRIP_MASK_ECO)/rerouted.txt
 	$(call top_clock_report,$(STRIP_MASK_ODB),6_strip_mask,$(STRIP_MASK_SPEF))
 	$(TOP_ENV) PICTURE_DEF=$(STRIP_MASK_DEF) PICTURE=$(STRIP_MASK)/abelia_sc_strip_mask_routed.png QT_QPA_PLATFORM=offscreen \
 		openroad -exit flow/abelia_sc/picture.tcl > $(STRIP_MASK)/routed_picture.log 2>&1

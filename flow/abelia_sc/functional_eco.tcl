@@ -367,7 +367,8 @@ foreach inst [$block getInsts] {
     }
 }
 set rerouted 0
-foreach name [dict keys $touched] {
+set listing [open $::env(ECO_DIR)/unrouted_nets.txt w]
+foreach name [lsort [dict keys $touched]] {
     set net [$block findNet $name]
     if {$net eq "NULL"} {
         continue
@@ -376,8 +377,10 @@ foreach name [dict keys $touched] {
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
     }
+    puts $listing $name
     incr rerouted
 }
+close $listing
 utl::info FLW 977 "ECO: $rerouted nets to route again"
 
 # Route again, then fill
