@@ -7,7 +7,9 @@ tiles and the eight strip SRAMs inside it. This note gives what the chip needs
 to place, connect, clock, time, power and test it. Port behaviour is in
 *Abelia-SC interface* and the function in *Abelia-SC specification*. Every
 figure here comes from the clean build and sign-off run of release 1.3 at
-commit 9a219cc, in the run record *Release 1.3*.
+commit 9a219cc, in the run record *Release 1.3*. Release 1.4, the strip mask
+ECO build, keeps the macro's ports and pins and is covered in its own section
+at the end.
 
 Outline and pins
 ================
@@ -358,3 +360,35 @@ Not checked
   files were read back by our own check and by OpenROAD's DEF reader (each
   with its level's final DEF, 4 chains of 1,973 flops and 40 chains of 9,228
   elements), not by an ATPG.
+
+Release 1.4 (strip mask ECO build)
+==================================
+
+Release 1.4 adds a strip mask to the macro, so that the trigger can leave a
+noisy strip out without a new tape-out. It is built as an ECO on release 1.3's
+routed top. The tile is not changed, and the top's ports and pins, with their
+layers and shapes, stay as they are in release 1.3.
+
+The chip uses the mask through the cluster stream alone. Its software writes
+register 0x0A with an in-band configuration word on ``cl_data``, and bit ``s``
+of the data masks strip ``s`` (*Abelia-SC interface*, section Configuration
+registers). The write waits at the input like every configuration write. The
+mask resets to 0, which masks nothing, and with the mask at 0 the macro gives
+release 1.3's function bit for bit. A chip that never writes 0x0A therefore
+needs no other change. Release 1.3's build ignores writes to 0x0A, so the
+same software runs on it with no strip masked.
+
+The eight mask flops and their clock gate are new cells of the top. The ECO
+stitches each new flop into one of the top's own chains, 32 to 39, so those
+chains differ from release 1.3's, and the chip's ATPG must take the chains
+from the scan files of the release 1.4 hand-off.
+
+The hand-off of the ECO build will stand in its own folder,
+``build/handoff_strip_mask``, beside release 1.3's ``build/handoff``. It is
+written by ``make views-strip-mask``, and its timing views are checked by
+``make handoff-timing-strip-mask``. The chip must place, time and balance
+release 1.4 with the views of that folder and not with release 1.3's.
+
+Every figure in this note is release 1.3's. The ECO build's figures (timing,
+clock insertion, power and chain lengths) will come from its clean sign-off
+run and are not given here yet.

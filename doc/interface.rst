@@ -7,6 +7,10 @@ cycle, and what happens wherever two requests meet on one resource. Word formats
 configuration registers and the algorithm are in *Abelia-SC specification*,
 sections Words, Configuration registers and Algorithm.
 
+This describes release 1.4, the strip mask ECO build, whose ports are those of
+release 1.3. Its one addition, the strip mask register at 0x0A, carries the
+note *Release 1.4 (strip mask ECO build)* wherever it changes what is seen.
+
 Top ports
 =========
 
@@ -43,12 +47,52 @@ Input stream
 * from the cycle after a beat with an end-of-event word is accepted, for as long
   as both SRAM halves hold events whose end-of-event word has been accepted.
 
+*Release 1.4 (strip mask ECO build).* A masked cluster word is taken at the
+input like any other, and the cases above hold for it as written. The mask
+does change how many seeds an event has, and an event with fewer seeds, or
+none, gives its SRAM half back sooner. ``cl_ready`` can therefore rise earlier
+than for the same stream unmasked, as it does after a change of the seed
+threshold.
+
 Output stream
 -------------
 
 Words leave in event order, and within an event in rank order. ``sc_valid`` is
 low in reset and until every register behind the port has left reset.
 ``sc_ready`` may stay low for any time, and no word is lost.
+
+Configuration registers
+=======================
+
+Configuration words travel in-band on ``cl_data`` and are written in stream
+order. There is no read-back. Reset values and the meaning of each field are in
+*Abelia-SC specification*, section Configuration registers.
+
+=============== ==================== ========== =======================
+Address         Register             Data bits  Builds
+=============== ==================== ========== =======================
+0x00            seed threshold       [13:0]     releases 1.3 and 1.4
+0x01 to 0x07    bin edge 1 to 7      [13:0]     releases 1.3 and 1.4
+0x08            eta half-window      [8:0]      releases 1.3 and 1.4
+0x0A            strip mask           [7:0]      release 1.4 only
+0x40 to 0x7F    road table entry     [15:0]     releases 1.3 and 1.4
+=============== ==================== ========== =======================
+
+Data bits above those listed are ignored. Writes to the unlisted addresses
+(0x09, 0x0B to 0x3F and 0x80 to 0xFF) are ignored, and release 1.3's build
+ignores writes to 0x0A as well.
+
+*Release 1.4 (strip mask ECO build).* To leave strip ``s`` out of the events
+that follow, send a configuration word to 0x0A with data bit ``s`` set. The
+write replaces the whole mask, so its data must keep the bits of the strips
+that stay masked, and data 0 unmasks every strip. The mask resets to 0. It
+holds for every cluster word after its configuration word in the stream, the
+later words of the same beat included, and for no word ahead of it. The write
+waits like every configuration write, holding ``cl_ready`` low until every
+earlier event has formed its seed beats (see Requests that meet). The sender
+changes nothing else in its stream, since a masked cluster word is accepted
+like any other. For example, data 0x0081 masks strips 0 and 7, and data
+0xFF01 masks strip 0 alone.
 
 Tile ports
 ==========
@@ -152,7 +196,21 @@ Configuration word during traffic               Waits, holding ``cl_ready`` low,
                                                 top's output register). Later events use the
                                                 new value; earlier ones never see it.
 Two configuration words to one address          Written in stream order; the later one holds.
-Configuration word with an unlisted address     Ignored.
+Configuration word with an unlisted address     Ignored. Release 1.3's build counts 0x0A as
+                                                unlisted.
+Cluster word of a masked strip (release 1.4)    Taken at the input and handled in its segment
+                                                like any cluster word, and opens the event's
+                                                half. It is not written, does not count toward
+                                                32, is never a seed or a satellite and never
+                                                sets ``dropped``.
+Mask write inside an event or a beat            Words ahead of the configuration word use the
+(release 1.4)                                   old mask. Every word after it, in the same beat
+                                                or later and in the same event or a later one,
+                                                uses the new one. No cycle is added.
+Masked word and another word of its strip in    The earlier word in word order keeps the
+one beat (release 1.4)                          strip's place, masked or not. A later unmasked
+                                                word is dropped and sets ``dropped``. A later
+                                                masked word is dropped and sets nothing.
 Equal E_T heads at a pick                       The lower strip wins.
 Satellite inside two tiles' roads               The lower rank claims it.
 Satellite inside both roads of one tile         Counts in both signs' sums.

@@ -18,6 +18,14 @@ The ports, registers and handshakes are tabulated in the interface description
 (*Abelia-SC interface*). This document covers function, timing, floorplan and
 clocking, and derives the main sizes and margins.
 
+This document describes release 1.4, the strip mask ECO build. It adds one
+configuration register, the strip mask at address 0x0A, to release 1.3's
+routed top, and leaves the tile and every other function as they were. The
+parts that differ from release 1.3 carry the note *Release 1.4 (strip mask
+ECO build)*. Release 1.3's build has no register at 0x0A and ignores writes
+to it, as it does at every unlisted address. Figures quoted from runs in this
+document are those of release 1.3's build.
+
 Operation
 =========
 
@@ -93,14 +101,15 @@ Configuration registers
 A configuration word writes the register at its address. An address that is not
 listed is ignored. There is no read-back. Reset loads the defaults.
 
-=============== ======================= ===== ============================
-Address         Register                Bits  Reset value
-=============== ======================= ===== ============================
-0x00            seed threshold          14    20 (5 GeV)
-0x01 to 0x07    bin edge 1 to 7         14    40, 60, 80, 120, 160, 240, 400
-0x08            eta half-window         9     12
-0x40 to 0x7F    road table entry        16    see below
-=============== ======================= ===== ============================
+=============== ========================= ===== ============================
+Address         Register                  Bits  Reset value
+=============== ========================= ===== ============================
+0x00            seed threshold            14    20 (5 GeV)
+0x01 to 0x07    bin edge 1 to 7           14    40, 60, 80, 120, 160, 240, 400
+0x08            eta half-window           9     12
+0x0A            strip mask (release 1.4)  8     0
+0x40 to 0x7F    road table entry          16    see below
+=============== ========================= ===== ============================
 
 Road table entry ``0x40 + 8 b + d`` belongs to seed-energy bin ``b`` and strip
 distance ``d``. Its data bits [7:0] hold the near bound and bits [15:8] the far
@@ -113,6 +122,12 @@ narrows with seed energy::
 For example bin 0 at distance 7 has near 36 and far 128, and bin 7 at distance 0
 has near 1 and far 2.
 
+*Release 1.4 (strip mask ECO build).* The strip mask at 0x0A is new. Data
+bit ``s`` set masks strip ``s``, and every cluster word of that strip is then
+left out of its event (Algorithm, step 1). The reset value 0 masks nothing,
+so the block then gives release 1.3's function bit for bit. Address 0x09
+and every other address outside the table stay unlisted.
+
 Algorithm
 =========
 
@@ -123,6 +138,15 @@ expected words come from it.
    order. A strip holds at most 32 clusters per event. A 33rd cluster is dropped,
    and so is a word whose strip already received a word earlier in the same
    beat. A drop sets the event's ``dropped`` flag.
+
+   *Release 1.4 (strip mask ECO build).* A cluster word whose strip is set in
+   the strip mask is masked. A masked word is not stored, so it is never a
+   seed or a satellite. It does not count toward its strip's 32 clusters, and
+   it never sets ``dropped``, neither as a cluster past 32 nor as the later
+   word of a collision. End-of-event and configuration words are never
+   masked. The mask applies in stream order: a write to 0x0A holds for every
+   cluster word after its configuration word, the later words of the same
+   beat included, and not for the words before it.
 
 2. **Seeds.** The picker merges the eight lists from their heads. At each step it
    takes the head with the largest E_T, the lower strip on a tie, and moves that
@@ -201,6 +225,25 @@ Input corner cases
 * Configuration data wider than its register is cut to the register's low bits
   (threshold data 0xFFFE gives 16382).
 * A word is idle when its kind is 0, whatever its other bits hold.
+* *Release 1.4 (strip mask ECO build).* A masked word still takes its strip's
+  place in its beat for the collision rule, which reads only the kinds and
+  strips of the words. A later unmasked word of that strip is dropped and sets
+  ``dropped``, and a later masked word is dropped without setting it. With A
+  and B two cluster words of strip 0:
+
+  * with the mask at 0x01, the beat ``[A, configuration 0x0A <- 0x00, B,
+    end]`` gives an empty event with ``dropped = 1``, because A is masked and
+    B is unmasked but collides with A;
+  * with the mask at 0x00, the beat ``[A, configuration 0x0A <- 0x01, B,
+    end]`` gives an event that holds A alone with ``dropped = 0``, because B
+    collides with A but is masked.
+
+* *Release 1.4 (strip mask ECO build).* Apart from the collision flag, the
+  input handles a masked word like an unmasked one. It belongs to its
+  segment, it opens the event's SRAM half and it waits for a free half, so an
+  event whose clusters are all masked still takes a half. Such an event has
+  no seed and gives one empty word. Mask data is cut to bits [7:0], so data
+  0xFF01 masks strip 0 alone.
 
 Event timing
 ============
@@ -318,6 +361,19 @@ in its beat, an end-of-event word among them, are handled at once, so a beat
 such as ``[cluster, end, configuration, idle]`` cannot deadlock. The words after
 it wait with it.
 
+*Release 1.4 (strip mask ECO build).* A mask write waits like every other
+configuration word, although the mask is read only while words are written.
+The words after a configuration word can be taken in the very cycle in which
+the write register holds it, one edge before the target register is written.
+The strip writer therefore reads the mask through a forward from the write
+register: while that register holds a write to 0x0A, its data bits [7:0]
+stand in for the mask register. Every word after the mask write sees the new
+value, and no cycle is added. For example, with the mask at 0 the beat
+``[configuration 0x0A <- 0x01, cluster of strip 0, end, idle]`` takes the
+configuration word in cycle ``t`` and the cluster and end in cycle ``t + 1``,
+under the forwarded 0x01, so the event is empty. Without the forward the
+cluster would be written under the old mask.
+
 Input admission
 ---------------
 
@@ -326,6 +382,17 @@ goes low from the next cycle for as long as both SRAM halves hold events whose
 end-of-event word has been accepted. Without this, short events would sit in the
 skid buffer behind two full halves, and the third would leave well after 180
 cycles (three three-cluster events in cycles 0, 1 and 2 gave 218).
+
+*Release 1.4 (strip mask ECO build).* The mask changes how many seeds an event
+has, and with them the length of its slot and the output buffer words that it
+returns. An event with fewer seeds, or none, gives its half back sooner, so
+``cl_ready`` can rise earlier, exactly as after a change of the seed
+threshold. For example, take three one-beat events ``[cluster of strip 0 with
+E_T 100, end, idle, idle]`` offered in cycles 0, 1 and 2 to an idle block. The
+third beat waits for the first event's half. With the mask at 0x01 the first
+event has no seed, its slot ends after the 16 pick cycles and not at slot
+cycle 47, and the third beat is taken 32 cycles earlier than with the mask at
+0.
 
 Output buffer and back-pressure
 -------------------------------
