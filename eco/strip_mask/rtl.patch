@@ -1,7 +1,16 @@
 diff -ruN a/rtl/top/abelia_sc.v b/rtl/top/abelia_sc.v
 --- a/rtl/top/abelia_sc.v
 +++ b/rtl/top/abelia_sc.v
-@@ -62,6 +62,7 @@
+@@ -44,6 +44,8 @@
+   wire         config_write;
+   wire [7:0]   config_address;
+   wire [15:0]  config_data;
++  wire [7:0]   strip_mask;
++  wire [7:0]   strip_mask_now;
+ 
+   cluster_input u_cluster_input (
+     .clk            (clk),
+@@ -62,6 +64,7 @@
      .word_strip     (word_strip),
      .word_write     (word_write),
      .collision_drop (collision_drop),
@@ -9,15 +18,7 @@ diff -ruN a/rtl/top/abelia_sc.v b/rtl/top/abelia_sc.v
      .segment_end    (segment_end),
      .end_tag        (end_tag),
      .config_write   (config_write),
-@@ -73,6 +74,7 @@
-   wire [13:0]   threshold;
-   wire [97:0]   bin_edges;
-   wire [8:0]    eta_window;
-+  wire [7:0]    strip_mask;
-   wire [1023:0] road_table;
- 
-   config_regs u_config_regs (
-@@ -85,9 +87,14 @@
+@@ -85,9 +88,14 @@
      .threshold  (threshold),
      .bin_edges  (bin_edges),
      .eta_window (eta_window),
@@ -27,12 +28,12 @@ diff -ruN a/rtl/top/abelia_sc.v b/rtl/top/abelia_sc.v
  
 +  // The words after a mask write can be taken while the write register still
 +  // holds it, one edge before the mask register does, so they read it here.
-+  wire [7:0] strip_mask_now = config_write && config_address == 8'h0A ? config_data[7:0] : strip_mask;
++  assign strip_mask_now = config_write && config_address == 8'h0A ? config_data[7:0] : strip_mask;
 +
    // Strip writer
    wire [7:0]   ram_write_enable;
    wire [47:0]  ram_write_address;
-@@ -109,6 +116,7 @@
+@@ -109,6 +117,7 @@
      .word_strip        (word_strip),
      .word_write        (word_write),
      .collision_drop    (collision_drop),
