@@ -302,3 +302,27 @@ that a mask write is ignored, and the Algorithm            registers, Algorithm,
 counts every cluster toward 32 and toward the              Requests that meet) for release 1.4
 drops
 ================================================ ========= ================================================ ==============================================
+
+Release 1.3 review
+==================
+
+Release 1.3 was read again before the strip mask ECO was built on it:
+
+================================================ ========= ================================================ ==============================================
+Failing case                                     Severity  Fix                                              Covered by
+================================================ ========= ================================================ ==============================================
+The top's constraints state the tile's mean      moderate  A project check measures the tile's mean         ``tile_insertion`` in ``make checks`` (run
+insertion at SS, TT and FF (175.8, 128.9 and               insertion at each corner on the tile of the      by ``make signoff``), and
+102.6 ps) as figures of the tile build of                  same build, from its netlist and sign-off's      ``make tile-insertion-test``, which needs it
+commit e374528, and nothing checks them                    parasitics, and fails where a stated figure is   to fail with the fast figure moved by 2 ps
+against the tile of the same build. A changed              more than 1 ps off. On release 1.3's tile it
+tile would misstate the budget on the tile pins            gives 175.826, 128.940 and 102.580 ps
+that the top drives
+On release 1.3's placement all eight SRAM clock  moderate  Not in this release: the frozen design's         Release 1.3 record *Clock plan at the top's
+buffers hang on one upper net of the register              scripts stay as they are for the ECO. Recorded   boundaries*; README, what is left as it is
+tree (the nearest tap). Skew at SS went from               for a later release of the base
+41.5 to 75.3 ps and the top's setup from +23.5
+to +17.1 ps, the top's mean came 13 ps later at
+FF, and the inputs' ECO hold margin went from
+15 to 20 ps. The result depends on the placement
+================================================ ========= ================================================ ==============================================
