@@ -318,8 +318,8 @@ commit e374528, and nothing checks them                    parasitics, and fails
 against the tile of the same build. A changed              more than 1 ps off. On release 1.3's tile it
 tile would misstate the budget on the tile pins            gives 175.826, 128.940 and 102.580 ps
 that the top drives
-On release 1.3's placement all eight SRAM clock  moderate  Not in this release: the frozen design's         Release 1.3 record *Clock plan at the top's
-buffers hang on one upper net of the register              scripts stay as they are for the ECO. Recorded   boundaries*; README, what is left as it is
+On release 1.3's placement all eight SRAM clock  moderate  Not in this release: the frozen design's         Record *Clock plan at the top's boundaries*;
+buffers hang on one upper net of the register              scripts stay as they are for the ECO. Recorded   README, what is left as it is
 tree (the nearest tap). Skew at SS went from               for a later release of the base
 41.5 to 75.3 ps and the top's setup from +23.5
 to +17.1 ps, the top's mean came 13 ps later at
