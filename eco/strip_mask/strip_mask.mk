@@ -59,6 +59,7 @@ STRIP_MASK_SPEF = $(STRIP_MASK_RESULTS)/6_final.spef
 STRIP_MASK_DEF = $(STRIP_MASK_ECO)/abelia_sc_strip_mask_final.def
 STRIP_MASK_GDS = $(STRIP_MASK_ECO)/abelia_sc_strip_mask.gds
 STRIP_MASK_SETUP_MARGIN = 25
+STRIP_MASK_GATE = ICGx3_ASAP7_75t_R
 
 strip-mask-eco: $(STRIP_MASK_NETLIST)
 	rm -rf $(STRIP_MASK_ECO) $(STRIP_MASK_RESULTS)
@@ -70,7 +71,7 @@ strip-mask-eco: $(STRIP_MASK_NETLIST)
 		--tcl $(STRIP_MASK_ECO)/edits.tcl --report $(STRIP_MASK_ECO)/patch.txt
 	$(TOP_ENV) ECO_INPUT=$(TOP_SIGNED_ODB) ECO_SPEF=$(TOP_SIGNED_SPEF) ECO_DIR=$(STRIP_MASK_ECO) \
 		ECO_EDITS=$(STRIP_MASK_ECO)/edits.tcl ECO_DONT_USE="$(KIT_FLOW_DONT_USE)" HOLD_SLACK_MARGIN=-0.1 \
-		ECO_SETUP_MARGIN=$(STRIP_MASK_SETUP_MARGIN) \
+		ECO_SETUP_MARGIN=$(STRIP_MASK_SETUP_MARGIN) ECO_GATE_MASTER=$(STRIP_MASK_GATE) \
 		$(call run_layout,flow/abelia_sc/functional_eco.tcl,$(STRIP_MASK_ECO)/eco.log)
 	grep -E 'worst slack|FLW-09|RSZ-00|violations' $(STRIP_MASK_ECO)/eco.log | tail -24
 	cp $(STRIP_MASK_ECO)/abelia_sc_strip_mask.odb $(STRIP_MASK_RESULTS)/6_1_fill.odb

@@ -55,6 +55,12 @@ proc eco_cell {kind name master pins} {
     if {$kind eq "flop"} {
         lappend new_flops $inst
     }
+    # Synthesis gives a new clock gate its smallest size, and the tree builder
+    # is not run again to buffer the gated clock, so the gate itself drives
+    # its registers.
+    if {$kind eq "gate"} {
+        $inst swapMaster [$db findMaster $::env(ECO_GATE_MASTER)]
+    }
 }
 
 proc eco_connect {name pin net} {
@@ -102,6 +108,20 @@ foreach pin [get_pins -hierarchical */CLK] {
         dict set clock_nets [$net getName] 1
     }
 }
+
+proc driver_location {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [[$iterm getInst] getLocation]
+        }
+    }
+    foreach bterm [$net getBTerms] {
+        set box [$bterm getBBox]
+        return [list [$box xMin] [$box yMin]]
+    }
+    return {}
+}
+
 proc place_new {} {
     global added before clock_nets
     set placed {}
@@ -112,8 +132,25 @@ proc place_new {} {
             set count 0
             foreach iterm [$inst getITerms] {
                 set net [$iterm getNet]
-                if {$net eq "NULL" || [$net isSpecial] || [dict exists $clock_nets [$net getName]]} {
+                if {$net eq "NULL" || [$net isSpecial]} {
                     continue
+                }
+                set weight 1
+                if {[dict exists $clock_nets [$net getName]]} {
+                    # A new clock gate sits by the tree buffer that drives it,
+                    # and its registers gather round it.
+                    if {[string match eco_net_* [$net getName]]} {
+                        set weight 4
+                    } elseif {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK" && \
+                            [string match ICG* [[$inst getMaster] getName]]} {
+                        set place [driver_location $net]
+                        incr sum_x [expr {16 * [lindex $place 0]}]
+                        incr sum_y [expr {16 * [lindex $place 1]}]
+                        incr count 16
+                        continue
+                    } else {
+                        continue
+                    }
                 }
                 if {[llength [$net getITerms]] > 40} {
                     continue
@@ -128,9 +165,9 @@ proc place_new {} {
                         continue
                     }
                     set location [$cell getLocation]
-                    incr sum_x [lindex $location 0]
-                    incr sum_y [lindex $location 1]
-                    incr count
+                    incr sum_x [expr {$weight * [lindex $location 0]}]
+                    incr sum_y [expr {$weight * [lindex $location 1]}]
+                    incr count $weight
                 }
                 foreach bterm [$net getBTerms] {
                     set box [$bterm getBBox]
@@ -156,18 +193,6 @@ proc place_new {} {
 # Where an input's signal is on several nets of the database (a register's
 # output and the buffers of its tree, say), the cell takes the one whose
 # driver is nearest, and the cells are placed again.
-proc driver_location {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return [[$iterm getInst] getLocation]
-        }
-    }
-    foreach bterm [$net getBTerms] {
-        set box [$bterm getBBox]
-        return [list [$box xMin] [$box yMin]]
-    }
-    return {}
-}
 proc pick_nearest {} {
     global added alternatives block
     set moved 0
