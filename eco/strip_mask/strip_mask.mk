@@ -85,6 +85,9 @@ strip-mask-eco: $(STRIP_MASK_NETLIST)
 	$(call top_clock_report,$(STRIP_MASK_ODB),6_strip_mask,$(STRIP_MASK_SPEF))
 	$(TOP_ENV) PICTURE_DEF=$(STRIP_MASK_DEF) PICTURE=$(STRIP_MASK)/abelia_sc_strip_mask_routed.png QT_QPA_PLATFORM=offscreen \
 		openroad -exit flow/abelia_sc/picture.tcl > $(STRIP_MASK)/routed_picture.log 2>&1
+	$(TOP_ENV) PICTURE_DEF=$(STRIP_MASK_DEF) PICTURE=$(STRIP_MASK)/abelia_sc_strip_mask_eco.png \
+		PICTURE_CELLS=$(STRIP_MASK_ECO)/added_cells.txt PICTURE_NETS=$(STRIP_MASK_ECO)/unrouted_nets.txt QT_QPA_PLATFORM=offscreen \
+		openroad -exit flow/abelia_sc/eco_picture.tcl > $(STRIP_MASK)/eco_picture.log 2>&1
 
 # Project checks of the ECO build, on the layouts that its sign-off exported
 # The tile is release 1.3's, signed off at its own level in the same run.

@@ -433,6 +433,15 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 
+# Cells that the stage added, for the report and the picture
+set listing [open $::env(ECO_DIR)/added_cells.txt w]
+foreach inst [$block getInsts] {
+    if {![dict exists $before [$inst getName]] && [lsearch -exact $physical [[$inst getMaster] getName]] < 0} {
+        puts $listing "[$inst getName] [[$inst getMaster] getName]"
+    }
+}
+close $listing
+
 write_db $::env(ECO_DIR)/abelia_sc_strip_mask.odb
 write_def $::env(ECO_DIR)/abelia_sc_strip_mask.def
 write_verilog -remove_cells $physical $::env(ECO_DIR)/abelia_sc_strip_mask.v
