@@ -119,6 +119,12 @@ boundary slack, 1.3 build   9a219cc   SS and FF                                 
 views and hand-off timing   c3b138e   all pass         +17.1 ps         +5.1 ps                      0.001 ps of sign-off
 release run, tile           c3b138e   SIGNOFF PASS     +18.4 ps  0      +8.4 ps   0         0        ``--release``, 28 checks
 release run, top            c3b138e   SIGNOFF PASS     +17.1 ps  0      +5.1 ps   0         0        ``--release``, 30 checks
+ECO 1, root nets, margin 10 b61e1bf   ECO, flow STA    -110.8 ps                                      before repair -1,292 ps
+ECO 2, nearest net          b61e1bf   ECO, flow STA    +14.9 ps                                       ECO paths only
+ECO 3, setup margin 25      b61e1bf   slack pass       +15.7 ps  0      +5.1 ps                      equiv pass; clocks fail 113.7 ps
+ECO 4, gate by tree buffer  77e5de3   clocks fail      +17.0 ps  0      +5.1 ps                      slew 84.955 ps at TT
+ECO 5, ICGx3 gate           77e5de3   slack pass       +16.4 ps  0      +5.1 ps                      clocks pass; 448 cells added
+ECO checks, working build   86ecfbf   all pass                          +3.6 ps                      flat FF; census top 784
 =========================== ========= ================ ========= ====== ========= ========= ======== =======================
 
 The rows at 8bf1016 are the clock-plan trials of release 1.3, run on the
@@ -126,6 +132,11 @@ working build with edits to the top's flow scripts and constraints that
 were not committed in that form; the last column gives the top's hold
 buffers at that stage. Record *Clock plan at the top's boundaries* gives
 each of them, and the commits that kept the chosen ones.
+
+The ECO rows ran on the working build of release 1.3 with the strip mask
+stage as it stood before the commit named; record *Release 1.4: strip mask
+ECO* gives each of them. Their WNS is the flow's timing of the final
+extraction for the first two and sign-off's top setup at SS for the rest.
 
 Commits of the top's back-end runs are the one that holds the scripts in
 their final form (5058af2); the intermediate layouts were made from working
@@ -169,3 +180,5 @@ Records
   that was tried
 * ``release_1_3.rst``: the hold-buffer recovery of release 1.3 and the clean
   ``make signoff`` run that it rests on
+* ``release_1_4.rst``: the strip mask ECO on release 1.3's top, its stage,
+  the attempts that shaped it and the clean run of release 1.4
