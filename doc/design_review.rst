@@ -187,12 +187,6 @@ taken alone in cycle t, and the cluster and end            ``strip_write[0]`` is
 go as one segment in t+1, while ``config_write``           one empty word. A plain register would write the
 still holds the write and ``strip_mask`` is                cluster
 still 0
-Two configuration words in a row ([config 0x0A   none      Works. In t+1 the second word is taken and no    ``mask``, parts "two writes", "write then
-<- 0x01, config 0x0A <- 0x02, strip 0, strip 1],           segment runs. In t+2 the forward gives 0x02, or, threshold", "half wait" and "gap"
-and a mask write followed by a threshold write),           behind a write to another address,
-and a mask write whose next segment waits for a            ``strip_mask`` already holds 0x01. A segment
-free half or for ``cl_valid``                              that waits reads ``strip_mask``, written at the
-                                                           end of t+1
 Crossbar cone. Decode, ``select``,               low       The changed registers are the 96 ``count``, 8    ECO stage report, registers changed and cells
 ``strip_data`` and ``collide`` are left as they            ``ram_write_enable``, ``dropped``,               added; sign-off equiv; ``mask``, part "masked
 are, so the 280 ``write_data``, 48                         ``queue_head[8]`` and ``queue_tail[8]`` flops,   collision", on the ECO netlist
@@ -216,28 +210,34 @@ idle] an old enable loads ``write_data`` and
 bank entry 0, but ``ram_write_enable`` and
 ``count`` stay 0, so every output word is the
 same
-Patched copy. ``STRIP_MASK_PATCHES`` is a        moderate  Name the three patches as prerequisites, apply   ``signoff lock``; ``make strip-mask-copy``,
-``wildcard``, so a missing or misnamed patch               them with ``--fuzz=0 --batch --forward``, and    seen to fail once with a patch removed and
-drops out of the list. At 35e0dba eco/strip_mask           check that every file that a patch names differs once with a hunk moved
-holds no patch, and ``make strip-mask-copy``               from its frozen copy. The frozen files stay
-marks an unpatched copy as applied. ``patch``              under ``signoff lock``, run from the project
-also applies a hunk with fuzz 2 and exits 0, and           root
-a removed patch leaves a stale copy, since no
-prerequisite is newer than the stamp
-Locked cases in the copy. The copy's model       moderate  Generate only the new runs (the case generator   ``make strip-mask-copy``, seen to fail once on
-rewrites every case there, the ten locked runs             takes run names), keep the locked files as       a model patch that changes one locked word;
-included, and nothing compares them with                   copied, and compare the model's output for the   the ten locked runs in the ECO's bench
-tests/cases. A model patch that changes one                locked runs with them
-result at mask 0, or a test patch that draws one
-more random number in a shared generator,
-changes the locked runs' beats or words, and the
-ECO's bench no longer runs the locked cases
+Patched copy. ``STRIP_MASK_PATCHES`` is a        moderate  The three patches are named as prerequisites and ``signoff lock``; ``make strip-mask-copy``,
+``wildcard``, so a missing or misnamed patch               applied with ``--fuzz=0 --batch --forward``, so  seen to fail with a patch removed and with a
+drops out of the list. At 35e0dba eco/strip_mask           a missing patch or a hunk whose context no       frozen line in a hunk's context changed
+holds no patch, and ``make strip-mask-copy``               longer matches stops the copy. The stamp depends (record *Release 1.4: strip mask ECO*)
+marks an unpatched copy as applied. ``patch``              on every patch and every frozen file, so a
+also applies a hunk with fuzz 2 and exits 0, and           change of either makes the copy again. The
+a removed patch leaves a stale copy, since no              frozen files stay under ``signoff lock``, run
+prerequisite is newer than the stamp                       from the project root
 Mask change inside a beat. Mask 0x01 and [A      none      Works. First beat: ``collide[2]`` keeps B out    ``mask``, part "inside beat", both orders
 strip 0, config 0x0A <- 0x00, B strip 0, end]: A           and, B being unmasked, sets ``collision_drop``,
 goes alone under 0x01, then the write, then B              so one empty word with ``dropped = 1``. Second
 and end under the forwarded 0x00. Mask 0 and [A            beat: B is masked, so ``collision_drop`` stays 0
 strip 0, config 0x0A <- 0x01, B strip 0, end]: A           and the word holds A with ``dropped = 0``
 is written, then B goes under the forwarded 0x01
+Two configuration words in a row ([config 0x0A   none      Works. In t+1 the second word is taken and no    ``mask``, parts "two writes", "write then
+<- 0x01, config 0x0A <- 0x02, strip 0, strip 1],           segment runs. In t+2 the forward gives 0x02, or, threshold", "half wait" and "gap"
+and a mask write followed by a threshold write),           behind a write to another address,
+and a mask write whose next segment waits for a            ``strip_mask`` already holds 0x01. A segment
+free half or for ``cl_valid``                              that waits reads ``strip_mask``, written at the
+                                                           end of t+1
+Locked cases in the copy. The copy's model       moderate  The copy's model writes every run into a folder  ``make strip-mask-copy``, seen to fail once
+rewrites every case there, the ten locked runs             of its own. Each locked file must come out       with the model's bin-edge test changed
+included, and nothing compares them with                   equal, or the copy stops, and only the new runs  (config.beats.hex differs); the ten locked
+tests/cases. A model patch that changes one                join the copy's cases                            runs in the ECO's bench
+result at mask 0, or a test patch that draws one
+more random number in a shared generator,
+changes the locked runs' beats or words, and the
+ECO's bench no longer runs the locked cases
 All eight strips masked. Mask 0xFF with [strip   none      Works. The segment still takes a half            ``mask``, part "all masked"
 0, strip 1, strip 2, end], with the event spread           (``needs_half`` reads raw kinds), every
 over two beats and its end in the second, and              ``count`` of the half is cleared, and the slot
@@ -273,8 +273,8 @@ next event, and a mask write still in                      every reset. The firs
 ``config_write`` at the first edge of the local            0 cluster) is written
 reset
 Scan. The 8 mask flops and ``u_mask_gate`` are   low       The ECO reconnects the D pins of the changed     Scan shift check through every chain of the
-new, while the 107 changed flops already sit in            flops and keeps their instances, and adds the 8  ECO netlist; ``scan_description``;
-the top's chains                                           new flops to one of chains 32 to 39. The chain   ``make views`` manifest
+new, while the 107 changed flops already sit in            flops and keeps their instances, and adds the 8  ECO netlist; ``scan_description``; the
+the top's chains                                           new flops to one of chains 32 to 39. The chain   ``make views-strip-mask`` manifest
                                                            table and DEF SCANCHAINS are written from the
                                                            ECO database
 The change says that ``cl_ready``'s timing does  moderate  No RTL change. The specification says that the   ``mask``, part "admission", under the bench's
