@@ -91,3 +91,28 @@ were changed by the router on its own. These are neighbours of the new
 wires that the detailed router ripped up to clear its own violations; one
 of them is the clock leaf ``clknet_leaf_126_clock_logic``. Their names are in
 ``build/strip_mask/eco/rerouted.txt``.
+
+The patched copy
+----------------
+
+``make strip-mask-copy`` was seen to fail on three bad inputs in a scratch
+clone of commit 6be82fa, and to pass again once each was undone:
+
+* with ``eco/strip_mask/test.patch`` removed::
+
+     make: *** No rule to make target 'eco/strip_mask/test.patch', needed by 'build/strip_mask/src/applied'.  Stop.
+
+* with a line of ``rtl/top/strip_writer.v`` that a hunk's context holds
+  changed by one space::
+
+     Hunk #3 FAILED at 92.
+     1 out of 3 hunks FAILED -- saving rejects to file rtl/top/strip_writer.v.rej
+
+* with the model's bin-edge test changed from ``et >= edge`` to
+  ``et > edge``, outside every hunk of the model patch::
+
+     tests/cases/config.beats.hex build/strip_mask/cases/config.beats.hex differ: byte 30235, line 374
+     the patched model changes tests/cases/config.beats.hex
+
+A hunk whose line numbers alone are off by one still applies (``patch``
+reports the offset), since its context matches.
