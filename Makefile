@@ -128,6 +128,7 @@ boundary-slack:
 HANDOFF = build/handoff
 TOP_SIGNOFF_DIR = build/signoff/abelia_sc
 TILE_SIGNOFF_DIR = build/signoff/road_tile
+TOP_SIGNED_STAGE = make top-eco
 TOP_SIGNOFF_SPEFS = $(foreach corner,SS TT FF,TOP_SPEF_$(corner)=$(TOP_SIGNOFF_DIR)/parasitics/$(corner).spef)
 TOP_TYPICAL_LIBS = $(KIT_TYPICAL_LIBS) $(TOP_TILE_VIEWS)/road_tile_typical.lib $(TOP_SRAM_LIB)
 
@@ -165,7 +166,8 @@ views:
 	set -o pipefail; python3 scripts/scan_chains_check.py --netlist $(HANDOFF)/abelia_sc.v --block road_tile=$(HANDOFF)/road_tile.v \
 		--shift-log $(CHECKS_DIR)/scan_shift_abelia_sc.log $(HANDOFF)/abelia_sc_scan.def $(HANDOFF)/abelia_sc_scan.txt \
 		| tee $(HANDOFF)/logs/scan_check_abelia_sc.log | tail -1
-	python3 scripts/handoff_manifest.py $(HANDOFF)
+	MANIFEST_TOP_REPORT=$(TOP_SIGNOFF_DIR)/report.json MANIFEST_TOP_GDS=$(TOP_SIGNED_GDS) MANIFEST_TOP_STAGE="$(TOP_SIGNED_STAGE)" \
+		python3 scripts/handoff_manifest.py $(HANDOFF)
 
 # The hand-off SDC of each mode against sign-off's slacks, at each corner.
 # The functional SDC at the chip's clock is then judged against the

@@ -3,6 +3,10 @@
 
 Usage: python3 scripts/handoff_manifest.py [HANDOFF_DIR]
 
+The top's sign-off report and signed-off GDS default to release 1.3's; the
+ECO build names its own in MANIFEST_TOP_REPORT, MANIFEST_TOP_GDS and
+MANIFEST_TOP_STAGE.
+
 Fails when a view is missing or empty, when a sign-off report is missing or
 not a pass, when a layout or view differs from the one that sign-off read, or
 when a check that make views ran on the views did not pass.
@@ -15,15 +19,17 @@ import subprocess
 import sys
 
 HANDOFF = sys.argv[1] if len(sys.argv) > 1 else "build/handoff"
+TOP_GDS = os.environ.get("MANIFEST_TOP_GDS", "build/abelia_sc/eco/abelia_sc_eco.gds")
+TOP_STAGE = os.environ.get("MANIFEST_TOP_STAGE", "make top-eco")
 REPORTS = {
-    "abelia_sc": "build/signoff/abelia_sc/report.json",
+    "abelia_sc": os.environ.get("MANIFEST_TOP_REPORT", "build/signoff/abelia_sc/report.json"),
     "road_tile": "build/signoff/road_tile/report.json",
 }
 
 # File, description, source, and the input of sign-off that it must equal
 VIEWS = [
     ("abelia_sc.gds", "top layout with fill, decap and tap cells, merged with the tile's GDS",
-     "make top-eco", ("abelia_sc", "build/abelia_sc/eco/abelia_sc_eco.gds")),
+     TOP_STAGE, ("abelia_sc", TOP_GDS)),
     ("abelia_sc.lef", "top abstract", "make views", None),
     ("abelia_sc.v", "top netlist without fill, decap and tap cells", "make views", None),
     ("abelia_sc_slow.lib", "top timing model at SS, 0.63 V, 100 C", "make views", None),

@@ -133,7 +133,8 @@ strip-mask-census:
 # layout, its sign-off and its checks.
 STRIP_MASK_HANDOFF = build/handoff_strip_mask
 STRIP_MASK_HANDOFF_VARS = HANDOFF=$(STRIP_MASK_HANDOFF) TOP_SIGNED_ODB=$(STRIP_MASK_ODB) \
-	TOP_SIGNED_GDS=$(STRIP_MASK_GDS) TOP_SIGNOFF_DIR=$(STRIP_MASK_SIGNOFF_DIR) CHECKS_DIR=$(STRIP_MASK_CHECKS)
+	TOP_SIGNED_GDS=$(STRIP_MASK_GDS) TOP_SIGNOFF_DIR=$(STRIP_MASK_SIGNOFF_DIR) CHECKS_DIR=$(STRIP_MASK_CHECKS) \
+	TOP_SIGNED_STAGE="make strip-mask-eco"
 
 .PHONY: views-strip-mask handoff-timing-strip-mask
 
