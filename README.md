@@ -9,6 +9,62 @@ phi. It runs at 1.125 GHz and is built on ASAP7 as a 1.25 GHz grade, with sixtee
 
 ![Routed top level: the west column with the SRAMs and the top's logic, and two rows of eight tiles](doc/pictures/abelia_sc_routed.png)
 
+## Release 1.4: the strip mask ECO
+
+Release 1.4 adds a strip mask to the top: a configuration register at
+address 0x0A whose bit `s` leaves every later cluster word of strip `s` out
+of its event (*Abelia-SC specification*, Configuration registers). It is
+built as a functional ECO on release 1.3's signed-off top database, so the
+tile and every cell of release 1.3 keep their places, and `make` still
+builds release 1.3 beside it. The RTL, model and test changes are patches
+in `eco/strip_mask`, which make applies to a copy; the ECO stage
+(`make strip-mask-eco`) synthesizes the patched RTL, finds by simulation the
+ends whose next state changed, copies their cones into the routed database,
+sweeps what they no longer use, places and stitches the new cells with all
+others locked, repairs them and routes what changed
+([runs/release_1_4.rst](runs/release_1_4.rst)). It has its own sign-off
+configuration, `signoff/abelia_sc_strip_mask.toml`, with the top's limits
+and a `[frozen]` table.
+
+![The ECO on the top: the macros, the cells that the ECO added and the wires it routed again](doc/pictures/abelia_sc_strip_mask_eco.png)
+
+The figures of both builds come from one clean run of `make signoff` at
+commit CLEANCOMMIT, which rebuilt release 1.3 and the ECO on it and signed
+off the tile, release 1.3's top and the ECO build with sign-off's release
+bars ([runs/release_1_4.rst](runs/release_1_4.rst), section Clean run).
+
+| Target of the ECO | Required | Release 1.3 | Release 1.4 (ECO) | Check |
+|---|---|---|---|---|
+| Sign-off | SIGNOFF PASS at the top's locked limits | PASS | PASS | `signoff run --release` |
+| Function | the patched RTL; mask 0 equals release 1.3 bit for bit | | all 12 runs of the patched bench pass, the 10 locked runs unchanged; the final netlist is proved equal to the patched synthesis | sign-off `bench`, `equiv` |
+| Cells moved or removed | no cell of release 1.3 moved; removed only where the change deletes their function | | 0 moved, 0 resized; 340 removed, each listed under `[frozen]` | sign-off `frozen` |
+| Cells added | 600 at most, repair buffers included | | 448: 367 logic, 8 flops, 1 clock gate, 70 slew buffers, 2 hold buffers | sign-off `frozen`, goals |
+| Nets routed again | reported | | 1,175: 448 new, 689 unrouted by the stage, 38 changed by the router beside them | ECO stage report |
+| Setup at SS | no more than 2 ps below release 1.3 | top +17.1 ps, flat +18.4 ps | top +16.4 ps, flat +18.4 ps; the ECO's own paths +18.3 ps | sign-off `slack`; flat timing |
+| Hold at FF | no more than 2 ps below release 1.3 | top +5.1 ps, flat +3.6 ps | top +5.1 ps, flat +3.6 ps | sign-off `slack`; flat timing |
+| Accumulate loop | every instance | +28.7 ps SS, +364.1 ps FF in all 16 | the same | flat timing |
+| Clock | insertion 595 ps, skew 100 ps | 378.9 / 240.9 ps, skew 75.3 / 42.5 ps | 378.9 / 240.9 ps, skew 75.2 / 42.5 ps | flat timing |
+| Scan | every new flop on a top chain, all 40 chains shift | | one mask flop in each of chains 32 to 39; 40 chains, 40,740 flops shift through | scan shift check |
+| Hold buffers | top 1,400, block 1,800 | top 782, block 958 | top 784, block 960 | `make strip-mask-census` |
+| Energy per cycle at TT | 107.9 pJ at most in the top | 107.4 pJ (134.246 mW) | 107.4 pJ (134.275 mW) | sign-off `power`, goals |
+| IR and SLVT | as the limits and the plan | VDD 1.40%, VSS 1.57%; SLVT 5.4% | VDD 1.40%, VSS 1.57%; SLVT 5.5%, no flop or clock gate on SLVT | sign-off `ir`; IR split; SLVT share |
+| The tile | unchanged, built byte for byte as in release 1.3 | | the same netlist, DEF and LEF as a build of release 1.3's commit 796ddc4, and the same GDS but for its date records | SHA-256 of the files; `scripts/gds_digest.py` |
+
+Left as they are in release 1.4, and listed so that they are not lost: the
+patch is found by simulation on random values, which only hints at equal
+nets, so the equivalence check of the final netlist against the patched
+synthesis is what proves it; the testbench cannot see the 40 changed
+clock-gate enables of the SRAM write registers and head banks, since the
+output words are the same without them, so only that proof covers them; the
+copied cells keep the patched synthesis' structure, and 77 of the 448
+added cells are SLVT logic cells; the top's setup at SS moved from +17.1 to
++16.4 ps on release 1.3's own input path, because the port budget counts
+from the register nearest the mean arrival, which is another register with
+eight more flops; 38 nets beside the new wires were rerouted by the router
+on its own, one of them a clock leaf; and the mask changes how many seeds an
+event has, so `cl_ready` can rise earlier than under mask 0, as after a
+change of the seed threshold (*Abelia-SC specification*, Input admission).
+
 ## Targets and results
 
 Every figure below comes from one clean run of `make signoff` at commit
@@ -52,9 +108,20 @@ Floorplan). Nothing was padded.
 
 ## Status
 
-This is release 1.3 ([doc/releases.rst](doc/releases.rst)), an area and
-power recovery of release 1.2 with the same function, outlines and 800 ps
-grade, whose figures come from commit 9a219cc. Both levels are signed off in
+This is release 1.4 ([doc/releases.rst](doc/releases.rst)), the strip mask
+ECO build on release 1.3's top, whose figures come from the clean run at
+commit CLEANCOMMIT in the table above. That run signed off all three
+configurations with sign-off's release bars: STATUS_LINE The ECO's checks
+(the scan shift through all 40 chains, the four-state reset simulation on
+the patched RTL, flat timing at SS and FF, the SLVT share and the IR split)
+and its hold-buffer census pass, and so do release 1.3's. The hand-off of
+the ECO build is in its own folder beside release 1.3's
+([integration notes](doc/integration.rst), Release 1.4). HANDOFF_LINE
+
+Release 1.3, the base that the ECO is built on, is described below as it
+was released; its figures come from its clean run at commit 9a219cc and were
+reproduced by the release 1.4 run. The README of release 1.3 is that of
+commit 796ddc4. Both levels of release 1.3 are signed off in
 one run: SIGNOFF PASS for the tile and for the top, DRC included, and every
 project check passes (the floorplan and scan targets, the scan shift through
 all 40 chains, the four-state reset simulation, flat timing at SS and FF, the
@@ -99,15 +166,17 @@ the top carries 782 hold buffers, 461 of them behind its input ports,
 whose 0 ps minimum budget is promised to the chip and which the ECO repairs
 against a mean 20 ps early for flat timing, and 223 on scan hops between
 clock leaves; in this placement all eight SRAMs hang on one upper net of the
-register tree, whose wire moves the top's mean 13 ps later at FF and widens
+register tree (R20 of the design review's Release 1.3 table, left for a
+later release of the base, since the ECO keeps the base's scripts), whose wire moves the top's mean 13 ps later at FF and widens
 the top's clock spread to 75 ps at SS (41.5 ps in release 1.2), inside the
 100 ps target, and the top's setup at SS is +17.1 ps (+23.5); the layout
 tool's hold repair pads ends that already meet hold whenever some end
 misses, and the ECO takes such buffers out afterwards instead of stopping
 the padding; the top's constraints state the tile's mean insertion at each
-corner as figures of the tile's sign-off (commit e374528), so a new tile
-needs them measured again, and the flow, which loads both corners at once,
-takes the fast corner's figure; the tile's hold at SS is +4.9 ps on
+corner as figures of the tile's sign-off (commit e374528), which the tile
+insertion check now measures on the tile of every build (R19; 175.826,
+128.940 and 102.580 ps on release 1.3's tile), and the flow, which loads
+both corners at once, takes the fast corner's figure; the tile's hold at SS is +4.9 ps on
 `scan_in[1]`, which the padding after global routing used to cover, and 8
 of its 11 hold buffers sit on chain outputs; the scan inputs' setup outside
 shift mode is left out by an exception, and the shift setup from a scan port
@@ -134,16 +203,20 @@ steps each one runs are listed in [tools/README.rst](tools/README.rst).
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | what CI runs, about 20 minutes: model tests, testbench with coverage and mutants at both levels, the tile and the top through placement, equivalence of the placed tile, early sign-off and the floorplan targets |
+| `bash .ci/run` | what CI runs, about 20 minutes: model tests, testbench with coverage and mutants at both levels and on the ECO's patched copy, the tile and the top through placement, equivalence of the placed tile, early sign-off and the floorplan targets |
 | `make bench` | the testbench and the design checks at both levels |
 | `make cases` | regenerates `tests/cases` from the reference model |
 | `make place` | both levels through placement |
-| `make signoff` | every level from RTL to GDS with the top's ECO stage, the sign-off of each with every check, the floorplan check, the project's own checks and the hold-buffer census; it fails at the end if any of them failed |
+| `make signoff` | every level from RTL to GDS with the top's ECO stage and the strip mask ECO, the sign-off of the tile, release 1.3's top and the ECO build with every check, the floorplan check, the project's own checks of both top builds and their hold-buffer census; it fails at the end if any of them failed |
 | `make hold-census` | the hold buffers of both routed netlists by class |
 | `make boundary-slack` | setup and hold on both sides of the top's SRAM, input-port and chain-driver boundaries, with the clock arrivals on each side |
 | `make views` | the hand-off views in `build/handoff`, with a manifest |
 | `make handoff-timing` | the hand-off SDC of each mode against sign-off's slacks at SS, TT and FF, then the functional SDC at the chip's 888.8 ps against the 800 ps functional runs |
 | `make top-eco` | the top's ECO stage on its routed layout, which sign-off judges |
+| `make strip-mask-copy` | the patched copy of the RTL, model and testbench in `build/strip_mask/src` |
+| `make strip-mask-eco` | the strip mask ECO on release 1.3's signed-off top: patched synthesis, patch, placement, scan, repair and routing, with the patch and reroute reports and the pictures |
+| `make strip-mask-checks`, `make strip-mask-census` | the project's checks and the hold-buffer census of the ECO build |
+| `make views-strip-mask`, `make handoff-timing-strip-mask` | the hand-off of the ECO build in `build/handoff_strip_mask`, and its SDC against the ECO's sign-off |
 | `make doc-picture` | the pictures of both routed layouts in `doc/pictures` |
 
 `build/` holds everything that is built and is never committed.
@@ -157,6 +230,7 @@ steps each one runs are listed in [tools/README.rst](tools/README.rst).
 | `model/`, `tests/cases/`, `tb/` | the reference model, the cases it generates and the self-checking testbench |
 | `constraints/` | the constraints of each level, by mode |
 | `flow/` | floorplan, pins, power grid, scan (swap, stitch, and restitch by clock leaf), clock tree, routing and ECO scripts of each level |
+| `eco/` | the strip mask ECO: the RTL, model and test patches, the ECO's design file and its make rules |
 | `scripts/` | the project's own checks (floorplan targets, scan shift, flat timing, SLVT share, IR split), the hold-buffer census and the hand-off SDC and manifest |
 | `signoff/` | the sign-off configuration of each level, the specification's limits and the pending list |
 | `runs/` | the run table, records of the runs that decided something, and `signoff.csv` |
