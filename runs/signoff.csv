@@ -18,6 +18,7 @@ abelia_sc_strip_mask,bench_latency_cycles,141
 abelia_sc_strip_mask,cell_area_um2,5472.22
 abelia_sc_strip_mask,core_area_um2,79833.9
 abelia_sc_strip_mask,die_area_um2,82533.9
+abelia_sc_strip_mask,energy_per_cycle_pj,107.42
 abelia_sc_strip_mask,excepted_endpoints,80
 abelia_sc_strip_mask,exceptions,4
 abelia_sc_strip_mask,hold_slack_ns,0.005117
