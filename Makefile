@@ -227,11 +227,12 @@ signoff:
 	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi; \
 	echo "make signoff passed"
 
-# The pictures of the signed-off layouts in doc/pictures: the top 900 pixels
-# wide, the tile 300 pixels wide in 64 colours
+# The pictures of the signed-off layouts in doc/pictures: the top and the
+# strip mask ECO on it 900 pixels wide, the tile 300 pixels wide in 64 colours
 doc-picture: tile-routed-picture
 	convert $(TOP_BUILD)/abelia_sc_routed.png -resize 900x doc/pictures/abelia_sc_routed.png
 	convert $(TILE_BUILD)/road_tile_routed.png -resize 300x -colors 64 doc/pictures/road_tile_routed.png
+	convert $(STRIP_MASK)/abelia_sc_strip_mask_eco.png -resize 900x doc/pictures/abelia_sc_strip_mask_eco.png
 
 ci:
 	bash .ci/run
