@@ -92,6 +92,81 @@ wires that the detailed router ripped up to clear its own violations; one
 of them is the clock leaf ``clknet_leaf_126_clock_logic``. Their names are in
 ``build/strip_mask/eco/rerouted.txt``.
 
+Clean run
+---------
+
+One run of ``make signoff SIGNOFF_ARGS=--release`` at commit 86ecfbf, from a
+fresh clone whose ``build/`` was a link to an empty folder, built the tile,
+release 1.3's top and the ECO on it, signed off the three configurations with
+every check and sign-off's release bars, and ran the floorplan check, the
+project's checks of both top builds and both censuses. Thread counts were
+the Makefile's: 8 for the tile's flow, 4 for the top's flow and the ECO, 12
+jobs for sign-off. It ran from 15:00 to 16:05 UTC (65 minutes)::
+
+   SIGNOFF PASS road_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS abelia_sc: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   FAIL  record       15 of 16 items passed, 0 s
+           fail listed: 1 figures are not in runs/signoff.csv (--record writes them): energy_per_cycle_pj
+   SIGNOFF FAIL abelia_sc_strip_mask (not signed off): 30 passed; failed: record; not applicable: antenna, rebuilt, faults
+   FLOORPLAN CHECK PASS          (tile and top)
+   PASS tile_insertion: TILE INSERTION PASS
+   PASS scan_shift_abelia_sc: SCAN SHIFT PASS (abelia_sc, 40 chains, 40740 flops)   (ECO build)
+   PASS reset_xcheck: XCHECK PASS                                                   (patched RTL)
+   PASS flat_timing_slow: FLAT TIMING PASS                                          (ECO build)
+   PASS flat_timing_fast: FLAT TIMING PASS                                          (ECO build)
+   PASS slvt_share: SLVT CHECK PASS                                                 (ECO build)
+   PASS ir_split: IR SPLIT PASS                                                     (ECO build)
+   make signoff failed: abelia_sc_strip_mask
+
+Every check of the ECO configuration passed, DRC, LVS, equivalence, the
+RTL comparison, the gate-level bench and ``frozen`` among them, and so did
+every project check of both top builds. The one failure is a release bar:
+``runs/signoff.csv`` had been recorded from the working build by runs of the
+single checks, which left out the goal figure ``energy_per_cycle_pj``. The
+ECO's rows were recorded again on the clean run's build (``--record --only``
+bench, size, placement, routing, slack, exceptions, constrained, power,
+frozen and goals), equal to the working build's but for that added row, and
+committed as 0d614ef. Sign-off's release run of the ECO configuration then
+ran on the clean run's build at that commit (section Release run).
+
+The tile, release 1.3's top and the ECO build of this run are the working
+build's byte for byte (netlists and DEFs; GDS by ``scripts/gds_digest.py``),
+and the tile's netlist, DEF and LEF equal those of a build of release 1.3's
+commit 796ddc4 on this machine.
+
+================================= ======================== ========================
+Figure (clean run at 86ecfbf)     Release 1.3              Release 1.4 (ECO)
+================================= ======================== ========================
+Cells added / removed / resized                            448 / 340 / 0
+Cells moved                                                0
+Nets routed again                                          1,175
+ECO cells by kind                                          367 logic, 8 flops, 1
+                                                           clock gate, 70 slew
+                                                           buffers, 2 hold buffers
+Setup at SS: top / flat           +17.1 / +18.4 ps         +16.4 / +18.4 ps
+Hold at FF: top / flat            +5.1 / +3.6 ps           +5.1 / +3.6 ps
+Hold at SS, top                   +24.6 ps                 +24.7 ps
+Loop, every instance              +28.7 SS / +364.1 FF ps  the same
+Insertion SS / FF                 378.9 / 240.9 ps         378.9 / 240.9 ps
+Skew SS / FF                      75.3 / 42.5 ps           75.2 / 42.5 ps
+Hold buffers top / block          782 / 958                784 / 960
+Hold buffers by class, top        scan hop 223, inputs     scan hop 225, the rest
+                                  461, into tile pins 14,  the same
+                                  from tile pins 82,
+                                  functional 2
+Power at TT, top                  134.246 mW               134.275 mW
+Energy per cycle at TT, top       107.40 pJ                107.42 pJ
+Leakage at TT, top                1.0618 mW                1.0621 mW
+IR, VDD / VSS                     1.40% / 1.57%            1.40% / 1.57%
+SLVT share, top                   5.4%                     5.5%
+Cell area, top                    5,458.9 um2              5,472.2 um2
+Top chains 32 to 39               1,145 and 1,146 flops    1,146 and 1,147 flops
+Shift setup at SS                 +1.709 ns                +1.708 ns
+ECO stage                                                  90 s
+ECO sign-off                                               about 19 minutes (15:37
+                                                           to 15:56), DRC 1,212 s
+================================= ======================== ========================
+
 The patched copy
 ----------------
 
