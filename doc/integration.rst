@@ -389,6 +389,17 @@ written by ``make views-strip-mask``, and its timing views are checked by
 ``make handoff-timing-strip-mask``. The chip must place, time and balance
 release 1.4 with the views of that folder and not with release 1.3's.
 
-Every figure in this note is release 1.3's. The ECO build's figures (timing,
-clock insertion, power and chain lengths) will come from its clean sign-off
-run and are not given here yet.
+The ECO build's hand-off holds the same kinds of views as release 1.3's: the
+top's GDS merged with the tile's, its LEF, Liberty at SS, TT and FF, netlist,
+SPEF and SDC by mode at 800 ps and at the chip's 888.8 ps, the tile's views
+(unchanged), the per-instance report of flat timing and the scan chain files.
+Its timing at the top's pins is release 1.3's within a picosecond: the
+functional setup at SS is +16.4 ps (release 1.3: +17.1 ps), because the port
+budget counts from the register nearest the mean clock arrival, which moved
+by 0.8 ps with the eight new flops; hold at FF is +5.1 ps, and at the chip's
+888.8 ps the setup at SS is +105.2 ps (release 1.3: +105.9 ps). Chains 32
+to 39 are one flop longer each, and the top's clock insertion and skew are
+release 1.3's (378.9 ps at SS, skew 75.2 ps). These figures come from the
+clean run at commit 86ecfbf and its hand-off (run record *Release 1.4:
+strip mask ECO*). The other figures of this note are release 1.3's and hold
+for the ECO build too, the tile's all of them.

@@ -2,6 +2,54 @@
 Abelia-SC releases
 ==================
 
+Release 1.4
+===========
+
+Release 1.4 adds the strip mask register at address 0x0A to the top, as a
+functional ECO of release 1.3's signed-off top database. The tile, the
+frozen RTL and testbench, and the scripts that build release 1.3 are
+unchanged; the RTL, model and test changes are patches in ``eco/strip_mask``
+that make applies to a copy. With the mask at 0 the block's function is
+release 1.3's bit for bit. The figures come from one clean ``make signoff``
+at commit 86ecfbf with sign-off's release bars, and from sign-off's release
+run of the ECO configuration on that build at commit 0d614ef (SIGNOFF PASS,
+31 checks), recorded in the run record *Release 1.4: strip mask ECO*.
+
+Release 1.3 is the build of commit 796ddc4. Its design files are those of
+its clean run at 9a219cc. It is also rebuilt by every ``make signoff`` of
+release 1.4, whose first stages and the configuration ``signoff/abelia_sc.toml``
+are release 1.3's; to rebuild it alone, check out 796ddc4 into a fresh clone,
+link ``build/`` to an empty folder and run ``make signoff``.
+
+Changes
+-------
+
+* The strip mask register (8 bits, reset 0): the cluster words of a masked
+  strip are left out of their event, never counted toward 32 and never set
+  ``dropped``, from the word after the configuration word on, the same beat
+  included (*Abelia-SC specification*, Configuration registers).
+* The ECO stage (``make strip-mask-eco``) on release 1.3's top, with its own
+  sign-off configuration and ``[frozen]`` table, its project checks
+  (``make strip-mask-checks``), census and hand-off targets.
+* A project check measures the tile's mean insertion at each corner and
+  holds the top's constraints to it (design review R19).
+
+Targets and results
+-------------------
+
+================================= =========================== ========================== ==========================
+Target                            Required                    Release 1.3                Release 1.4 (ECO)
+================================= =========================== ========================== ==========================
+Sign-off                          SIGNOFF PASS                PASS                       PASS, release bars
+Cells added, moved, removed       600 added, none moved                                  448 added, 0 moved, 340
+                                                                                         removed (listed)
+Setup at SS, top / flat           2 ps below 1.3 at most      +17.1 / +18.4 ps           +16.4 / +18.4 ps
+Hold at FF, top / flat            2 ps below 1.3 at most      +5.1 / +3.6 ps             +5.1 / +3.6 ps
+Hold buffers, top / block         1,400 / 1,800               782 / 958                  784 / 960
+Energy per cycle at TT, top       107.9 pJ                    107.4 pJ                   107.4 pJ
+Scan                              all 40 chains shift         40,732 flops               40,740 flops
+================================= =========================== ========================== ==========================
+
 Release 1.3
 ===========
 

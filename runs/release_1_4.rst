@@ -167,6 +167,40 @@ ECO sign-off                                               about 19 minutes (15:
                                                            to 15:56), DRC 1,212 s
 ================================= ======================== ========================
 
+Release run
+-----------
+
+``signoff run signoff/abelia_sc_strip_mask.toml --release -j 12`` ran at
+commit 0d614ef, in a clone whose ``build/`` was the clean run's build, with
+its own output folder (``build/signoff_release/abelia_sc_strip_mask``), from
+16:06 to 16:33 UTC::
+
+   PASS  frozen       7 of 7 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  goals        8 of 8 items passed
+   PASS  record       16 of 16 items passed
+   SIGNOFF PASS abelia_sc_strip_mask: 31 passed; not applicable: antenna, rebuilt, faults
+
+Its mutants kept the four survivors of release 1.3, all in the tile's RTL;
+none lies in the mask logic.
+
+Hand-off
+--------
+
+``make views-strip-mask`` and ``make handoff-timing-strip-mask`` ran at
+commit da8e58a on the clean run's build, with the release run's folder as
+the ECO's sign-off (``STRIP_MASK_SIGNOFF_DIR``), from 16:34 to 16:48 UTC. The
+manifest passed (``Sign-off of abelia_sc: SIGNOFF PASS, setup +16.4 ps, hold
++5.1 ps``), and so did both scan chain descriptions; chains 32 to 39 hold
+1,146 and 1,147 flops. The hand-off SDC matched sign-off in every run::
+
+   PASS func SS        setup   +16.360 ps   hold  +24.715 ps
+   PASS func FF        setup  +170.412 ps   hold   +5.117 ps
+   PASS shift SS       setup +1707.976 ps   hold  +24.715 ps
+   PASS func_888p8 SS  setup  +105.160 ps   hold  +24.715 ps
+
+and TT of each mode, nine runs in all.
+
 The patched copy
 ----------------
 

@@ -29,9 +29,11 @@ and a `[frozen]` table.
 ![The ECO on the top: the macros, the cells that the ECO added and the wires it routed again](doc/pictures/abelia_sc_strip_mask_eco.png)
 
 The figures of both builds come from one clean run of `make signoff` at
-commit CLEANCOMMIT, which rebuilt release 1.3 and the ECO on it and signed
-off the tile, release 1.3's top and the ECO build with sign-off's release
-bars ([runs/release_1_4.rst](runs/release_1_4.rst), section Clean run).
+commit 86ecfbf, which rebuilt release 1.3 and the ECO on it and ran the
+sign-off of the tile, release 1.3's top and the ECO build with sign-off's
+release bars, and from sign-off's release run of the ECO build on that run's build at
+commit 0d614ef ([runs/release_1_4.rst](runs/release_1_4.rst), sections Clean
+run and Release run).
 
 | Target of the ECO | Required | Release 1.3 | Release 1.4 (ECO) | Check |
 |---|---|---|---|---|
@@ -40,7 +42,7 @@ bars ([runs/release_1_4.rst](runs/release_1_4.rst), section Clean run).
 | Cells moved or removed | no cell of release 1.3 moved; removed only where the change deletes their function | | 0 moved, 0 resized; 340 removed, each listed under `[frozen]` | sign-off `frozen` |
 | Cells added | 600 at most, repair buffers included | | 448: 367 logic, 8 flops, 1 clock gate, 70 slew buffers, 2 hold buffers | sign-off `frozen`, goals |
 | Nets routed again | reported | | 1,175: 448 new, 689 unrouted by the stage, 38 changed by the router beside them | ECO stage report |
-| Setup at SS | no more than 2 ps below release 1.3 | top +17.1 ps, flat +18.4 ps | top +16.4 ps, flat +18.4 ps; the ECO's own paths +18.3 ps | sign-off `slack`; flat timing |
+| Setup at SS | no more than 2 ps below release 1.3 | top +17.1 ps, flat +18.4 ps | top +16.4 ps, flat +18.4 ps; the ECO's own paths +18.3 ps in the flow's timing | sign-off `slack`; flat timing; flow timing of the final extraction |
 | Hold at FF | no more than 2 ps below release 1.3 | top +5.1 ps, flat +3.6 ps | top +5.1 ps, flat +3.6 ps | sign-off `slack`; flat timing |
 | Accumulate loop | every instance | +28.7 ps SS, +364.1 ps FF in all 16 | the same | flat timing |
 | Clock | insertion 595 ps, skew 100 ps | 378.9 / 240.9 ps, skew 75.3 / 42.5 ps | 378.9 / 240.9 ps, skew 75.2 / 42.5 ps | flat timing |
@@ -110,13 +112,22 @@ Floorplan). Nothing was padded.
 
 This is release 1.4 ([doc/releases.rst](doc/releases.rst)), the strip mask
 ECO build on release 1.3's top, whose figures come from the clean run at
-commit CLEANCOMMIT in the table above. That run signed off all three
-configurations with sign-off's release bars: STATUS_LINE The ECO's checks
+commit 86ecfbf in the table above. That run gave SIGNOFF PASS with the
+release bars for the tile (28 checks) and release 1.3's top (30 checks). The
+ECO build passed every check of its configuration there, DRC, LVS and the
+equivalence with the patched synthesis among them, but one release bar:
+`runs/signoff.csv` lacked its goal figure `energy_per_cycle_pj`. With its
+rows recorded again from that build (commit 0d614ef), sign-off's release run
+of the ECO on the same build gave SIGNOFF PASS with 31 checks. The ECO's checks
 (the scan shift through all 40 chains, the four-state reset simulation on
 the patched RTL, flat timing at SS and FF, the SLVT share and the IR split)
 and its hold-buffer census pass, and so do release 1.3's. The hand-off of
 the ECO build is in its own folder beside release 1.3's
-([integration notes](doc/integration.rst), Release 1.4). HANDOFF_LINE
+([integration notes](doc/integration.rst), Release 1.4). `make views-strip-mask` wrote it
+from the clean run's build against the ECO's release run (manifest PASS),
+and `make handoff-timing-strip-mask` passed all nine runs (three modes at SS,
+TT and FF), matching sign-off's slacks: setup +16.4 ps at SS and +105.2 ps
+at the chip's 888.8 ps, hold +5.1 ps at FF.
 
 Release 1.3, the base that the ECO is built on, is described below as it
 was released; its figures come from its clean run at commit 9a219cc and were
