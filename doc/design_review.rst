@@ -311,18 +311,19 @@ Release 1.3 was read again before the strip mask ECO was built on it:
 ================================================ ========= ================================================ ==============================================
 Failing case                                     Severity  Fix                                              Covered by
 ================================================ ========= ================================================ ==============================================
-The top's constraints state the tile's mean      moderate  A project check measures the tile's mean         ``tile_insertion`` in ``make checks`` (run
-insertion at SS, TT and FF (175.8, 128.9 and               insertion at each corner on the tile of the      by ``make signoff``), and
-102.6 ps) as figures of the tile build of                  same build, from its netlist and sign-off's      ``make tile-insertion-test``, which needs it
-commit e374528, and nothing checks them                    parasitics, and fails where a stated figure is   to fail with the fast figure moved by 2 ps
-against the tile of the same build. A changed              more than 1 ps off. On release 1.3's tile it
-tile would misstate the budget on the tile pins            gives 175.826, 128.940 and 102.580 ps
-that the top drives
-On release 1.3's placement all eight SRAM clock  moderate  Not in this release: the frozen design's         Record *Clock plan at the top's boundaries*;
-buffers hang on one upper net of the register              scripts stay as they are for the ECO. Recorded   README, what is left as it is
-tree (the nearest tap). Skew at SS went from               for a later release of the base
-41.5 to 75.3 ps and the top's setup from +23.5
-to +17.1 ps, the top's mean came 13 ps later at
-FF, and the inputs' ECO hold margin went from
-15 to 20 ps. The result depends on the placement
+R19. The top's constraints state the tile's mean moderate  A project check measures the tile's mean         ``tile_insertion`` in ``make checks`` (run by
+insertion at SS, TT and FF (175.8, 128.9 and               insertion at each corner on the tile of the same ``make signoff``), and ``make tile-insertion-
+102.6 ps) as figures of the tile build of commit           build, from its netlist and sign-off's           test``, which needs it to fail with the fast
+e374528, and nothing checks them against the               parasitics, and fails where a stated figure is   figure moved by 2 ps
+tile of the same build. A changed tile would               more than 1 ps off. On release 1.3's tile it
+misstate the budget on the tile pins that the              gives 175.826, 128.940 and 102.580 ps
+top drives
+R20. On release 1.3's placement all eight SRAM   moderate  Not in this release: the frozen design's scripts Record *Clock plan at the top's boundaries*;
+clock buffers hang on one upper net of the                 stay as they are for the ECO. Recorded for a     README, what is left as it is
+register tree (the nearest tap). Skew at SS went           later release of the base
+from 41.5 to 75.3 ps and the top's setup from
++23.5 to +17.1 ps, the top's mean came 13 ps
+later at FF, and the inputs' ECO hold margin
+went from 15 to 20 ps. The result depends on the
+placement
 ================================================ ========= ================================================ ==============================================
