@@ -312,9 +312,9 @@ Release 1.3 was read again before the strip mask ECO was built on it:
 Failing case                                     Severity  Fix                                              Covered by
 ================================================ ========= ================================================ ==============================================
 R19. The top's constraints state the tile's mean moderate  A project check measures the tile's mean         ``tile_insertion`` in ``make checks`` (run by
-insertion at SS, TT and FF (175.8, 128.9 and               insertion at each corner on the tile of the same ``make signoff``), and ``make tile-insertion-
-102.6 ps) as figures of the tile build of commit           build, from its netlist and sign-off's           test``, which needs it to fail with the fast
-e374528, and nothing checks them against the               parasitics, and fails where a stated figure is   figure moved by 2 ps
+insertion at SS, TT and FF (175.8, 128.9 and               insertion at each corner on the tile of the same ``make signoff``), and
+102.6 ps) as figures of the tile build of commit           build, from its netlist and sign-off's           ``make tile-insertion-test``, which needs it to
+e374528, and nothing checks them against the               parasitics, and fails where a stated figure is   fail with the fast figure moved by 2 ps
 tile of the same build. A changed tile would               more than 1 ps off. On release 1.3's tile it
 misstate the budget on the tile pins that the              gives 175.826, 128.940 and 102.580 ps
 top drives
