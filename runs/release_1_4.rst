@@ -79,8 +79,11 @@ register nearest the mean clock arrival at all corners, and with eight more
 registers that is another register, 0.8 ps later at SS
 (``u_satellite_streamer.seed_payload[158]`` at 395.2 ps against
 ``sat_data[187]`` at 394.4 ps), so the slack moved from +17.1 to +16.4 ps.
-The ECO's own paths have +18.3 ps at SS and +31.6 ps of hold at FF in the
-flow's timing of the final extraction.
+The ECO's own paths (those through the copied cells) have +18.3 ps at SS
+and +31.6 ps of hold at FF in the flow's timing of the final extraction,
+measured on the working build of 86ecfbf, whose ECO layout equals the clean
+run's byte for byte. Sign-off's reports list only the worst paths, which are
+release 1.3's.
 
 Nets routed again
 -----------------

@@ -42,7 +42,7 @@ run and Release run).
 | Cells moved or removed | no cell of release 1.3 moved; removed only where the change deletes their function | | 0 moved, 0 resized; 340 removed, each listed under `[frozen]` | sign-off `frozen` |
 | Cells added | 600 at most, repair buffers included | | 448: 367 logic, 8 flops, 1 clock gate, 70 slew buffers, 2 hold buffers | sign-off `frozen`, goals |
 | Nets routed again | reported | | 1,175: 448 new, 689 unrouted by the stage, 38 changed by the router beside them | ECO stage report |
-| Setup at SS | no more than 2 ps below release 1.3 | top +17.1 ps, flat +18.4 ps | top +16.4 ps, flat +18.4 ps; the ECO's own paths +18.3 ps in the flow's timing | sign-off `slack`; flat timing; flow timing of the final extraction |
+| Setup at SS | no more than 2 ps below release 1.3 | top +17.1 ps, flat +18.4 ps | top +16.4 ps, flat +18.4 ps; the ECO's own paths +18.3 ps in the flow's timing (record, section Setup) | sign-off `slack`; flat timing; flow timing of the final extraction |
 | Hold at FF | no more than 2 ps below release 1.3 | top +5.1 ps, flat +3.6 ps | top +5.1 ps, flat +3.6 ps | sign-off `slack`; flat timing |
 | Accumulate loop | every instance | +28.7 ps SS, +364.1 ps FF in all 16 | the same | flat timing |
 | Clock | insertion 595 ps, skew 100 ps | 378.9 / 240.9 ps, skew 75.3 / 42.5 ps | 378.9 / 240.9 ps, skew 75.2 / 42.5 ps | flat timing |
