@@ -125,6 +125,8 @@ ECO 3, setup margin 25      b61e1bf   slack pass       +15.7 ps  0      +5.1 ps 
 ECO 4, gate by tree buffer  77e5de3   clocks fail      +17.0 ps  0      +5.1 ps                      slew 84.955 ps at TT
 ECO 5, ICGx3 gate           77e5de3   slack pass       +16.4 ps  0      +5.1 ps                      clocks pass; 448 cells added
 ECO checks, working build   86ecfbf   all pass                          +3.6 ps                      flat FF; census top 784
+views, ECO working build    77e5de3   MANIFEST FAIL                                                  top report hard-wired; 63c9a30
+1.4 clean, 1st start        86ecfbf   SIGNOFF ERROR                                                  --release with --record; stopped
 1.4 clean make signoff      86ecfbf   PASS x2, ECO 30  +16.4 ps  0      +3.6 ps   0         0        65 min; ECO record bar fails
 release run, ECO            0d614ef   SIGNOFF PASS     +16.4 ps  0      +5.1 ps   0         0        ``--release``, 31 checks
 views and hand-off, ECO     da8e58a   all pass         +16.4 ps         +5.1 ps                      9 runs, manifest pass

@@ -121,6 +121,16 @@ jobs for sign-off. It ran from 15:00 to 16:05 UTC (65 minutes)::
    PASS ir_split: IR SPLIT PASS                                                     (ECO build)
    make signoff failed: abelia_sc_strip_mask
 
+A first start of the same run at 14:42, with ``SIGNOFF_ARGS="--release
+--record"``, ended each sign-off at once with ``SIGNOFF ERROR: CI and
+releases compare figures with the record; write it in a run of your own``,
+and was stopped; its build folder was emptied before the run above.
+
+A first ``make views-strip-mask`` on the working build failed its manifest
+(``build/signoff/abelia_sc/report.json is missing``), since the manifest
+named release 1.3's top report and GDS. Commit 63c9a30 has make name the
+report, GDS and stage of the build that it hands off.
+
 Every check of the ECO configuration passed, DRC, LVS, equivalence, the
 RTL comparison, the gate-level bench and ``frozen`` among them, and so did
 every project check of both top builds. The one failure is a release bar:
