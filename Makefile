@@ -166,6 +166,9 @@ views:
 	set -o pipefail; python3 scripts/scan_chains_check.py --netlist $(HANDOFF)/abelia_sc.v --block road_tile=$(HANDOFF)/road_tile.v \
 		--shift-log $(CHECKS_DIR)/scan_shift_abelia_sc.log $(HANDOFF)/abelia_sc_scan.def $(HANDOFF)/abelia_sc_scan.txt \
 		| tee $(HANDOFF)/logs/scan_check_abelia_sc.log | tail -1
+	set -o pipefail; python3 scripts/model_arcs.py --netlist $(HANDOFF)/abelia_sc.v --netlist $(HANDOFF)/road_tile.v \
+		$(foreach level,abelia_sc road_tile,$(foreach corner,slow typical fast,$(HANDOFF)/$(level)_$(corner).lib)) \
+		| tee $(HANDOFF)/logs/model_arcs.log | tail -1
 	MANIFEST_TOP_REPORT=$(TOP_SIGNOFF_DIR)/report.json MANIFEST_TOP_GDS=$(TOP_SIGNED_GDS) MANIFEST_TOP_STAGE="$(TOP_SIGNED_STAGE)" \
 		python3 scripts/handoff_manifest.py $(HANDOFF)
 

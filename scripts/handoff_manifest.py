@@ -68,6 +68,7 @@ VIEWS = [
 CHECK_LOGS = [
     ("logs/scan_check_road_tile.log", "SCAN DESCRIPTION PASS"),
     ("logs/scan_check_abelia_sc.log", "SCAN DESCRIPTION PASS"),
+    ("logs/model_arcs.log", "MODEL ARCS PASS (6 models)"),
 ]
 
 
