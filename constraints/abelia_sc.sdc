@@ -2,7 +2,10 @@
 
 # Mode
 # Sign-off names the mode. The flow leaves it unset and times the functional
-# clock with scan_en free, so that shift paths get hold repair too.
+# clock with scan_en free, so that shift paths get hold repair too. The
+# hand-off writes the timing models in mode model: the functional clock with
+# scan_en free and no exception on the scan ports, so that every input of a
+# model has its setup and hold arcs and every output its clock-to-output arc.
 set mode flow
 if {[info exists ::env(SIGNOFF_MODE)]} {
     set mode $::env(SIGNOFF_MODE)
@@ -32,6 +35,7 @@ if {$mode eq "shift"} {
 }
 # The flow leaves scan_en free but drops its own setup paths, since it is
 # constant in functional mode and has a whole shift period in shift mode.
+# Mode model, in which the hand-off's timing models are written, keeps them.
 if {$mode eq "flow"} {
     set_false_path -setup -from [get_ports scan_en]
 }
@@ -114,23 +118,19 @@ if {![get_property [get_cells u_tile_00] is_hierarchical]} {
     }
 }
 
-# A scan input of a tile pair comes from a top scan port, whose own budget
-# takes half the period too, so the two budgets leave nothing for the wire
-# between them. A scan flop takes its scan input only while scan_en is high
-# (the scan flop's function in the library), and scan_en is held low in
-# functional mode. So outside shift mode the setup of the paths from the scan
-# ports is left out and their hold is kept. The flow, which leaves scan_en
-# free, drops it as it drops scan_en's own setup.
-if {$mode ne "shift"} {
-    set_false_path -setup -from [get_ports scan_in*]
-}
-
 # Scan ports
-# The tiles' models cannot see that a low scan_en blocks their chain inputs,
-# so the chain inputs into the tiles are timed in every mode like any other
-# input, which keeps each of them bounded. The chain outputs carry nothing
-# that the function reads, so outside shift mode their setup is left out and
-# their hold is kept.
-if {$mode ne "shift"} {
+# A scan flop takes its scan input only while scan_en is high (the scan
+# flop's function in the library), and scan_en is held low in functional
+# mode. A scan input of a tile pair also meets the tile's chain budget on the
+# tile pin, which takes half the period as the port's own budget does, so at
+# the functional clock the two would leave nothing for the wire between them.
+# So in functional mode and in the flow the setup of the paths from the scan
+# inputs is left out and their hold is kept. The chain outputs carry nothing
+# that the function reads, so their setup is left out there too. Shift mode
+# times them all at the shift clock. The chain from one tile of a pair into
+# the other has no exception: the tiles' models cannot see that a low scan_en
+# blocks a chain input, so that link keeps its setup in every mode.
+if {$mode in {func flow}} {
+    set_false_path -setup -from [get_ports scan_in*]
     set_false_path -setup -to [get_ports scan_out*]
 }

@@ -1,7 +1,9 @@
 # Hand-off views of the final top, one corner a session
 #
 # The timing model is written from the constraints without the driving cell,
-# which would otherwise be counted into every arc of the model.
+# which would otherwise be counted into every arc of the model, and in their
+# mode model, which keeps the setup of the scan ports. A port whose setup is
+# false-pathed loses its setup arc in the model.
 
 set corner $::env(VIEW_CORNER)
 set out $::env(HANDOFF_DIR)
@@ -14,6 +16,7 @@ read_db $::env(TOP_FINAL)
 # corner's role.
 set ::clock_tree_built 1
 set SIGNOFF_ROLE $corner
+set SIGNOFF_MODE model
 read_sdc $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl

@@ -41,10 +41,10 @@ set_io_pin_constraint -pin_names [concat cl_valid cl_ready [bits cl_data 0 255] 
     -region bottom:[expr {$sram_east + 1.0}]-$column_east
 
 # Scan inputs of the tile pairs
-# The tiles' models cannot show that a low scan_en blocks a chain input, so
-# these inputs are timed at the functional clock too. Each pair's four inputs
-# sit on the die edge beside the even tile that they enter, because from the
-# column's foot the path to tile 8 was 19 ps too long at 800 ps.
+# Each pair's four inputs sit on the die edge beside the even tile that they
+# enter, so the wire to the tile's chain input is short. Their setup is timed
+# at the shift clock, and their hold in every mode against the tile's
+# chain-input budget on the tile pin.
 for {set pair 0} {$pair < 8} {incr pair} {
     set tile [format u_tile_%02d [expr {2 * $pair}]]
     set edge [expr {$tile_south($tile) ? "bottom" : "top"}]
