@@ -2,13 +2,15 @@
 #
 # The frozen RTL, model and testbench stay as they are. Their patches in
 # eco/strip_mask are applied to a copy in build/strip_mask/src, in the order
-# RTL, model, tests, and a hunk that does not apply exactly stops the copy.
+# RTL, model, tests, then release 1.5's run of end markers one a beat, and a
+# hunk that does not apply exactly stops the copy.
 # The copy's model then writes every run's cases: the frozen runs must come
 # out as the locked files, and only the new runs join the copy's cases.
 
 STRIP_MASK = build/strip_mask
 STRIP_MASK_SRC = $(STRIP_MASK)/src
-STRIP_MASK_PATCHES = eco/strip_mask/rtl.patch eco/strip_mask/model.patch eco/strip_mask/test.patch
+STRIP_MASK_PATCHES = eco/strip_mask/rtl.patch eco/strip_mask/model.patch eco/strip_mask/test.patch \
+	eco/strip_mask/two_ends.patch
 STRIP_MASK_FROZEN = $(shell find rtl model tb tests/cases -type f -not -name '*.pyc' | sort)
 
 .PHONY: strip-mask-copy
