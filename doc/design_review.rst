@@ -327,3 +327,28 @@ later at FF, and the inputs' ECO hold margin
 went from 15 to 20 ps. The result depends on the
 placement
 ================================================ ========= ================================================ ==============================================
+
+Release 1.4 review
+==================
+
+Release 1.4 was read again against the latency allotment and the hand-off
+views. The findings were fixed in release 1.5:
+
+================================================ ========= ================================================ ==============================================
+Failing case                                     Severity  Fix                                              Covered by
+================================================ ========= ================================================ ==============================================
+R21. Right after a sixteen-seed event, the beat  serious   The interface allows one end-of-event word a     ``test=mask``, whose last two parts offer end
+``[cluster, end, cluster, end]`` closes two                beat. A registered ``cl_ready`` cannot see the   markers one a beat with an ended event in one
+seeded events while the first holds a half, and            beat that it takes, and the only rule that would half (latency 154); the case
+the second waits for two slots: 200 cycles from            stop such a beat holds ``cl_ready`` low while an ``two_ends_one_beat``, which CI requires the
+its end marker. In random traffic one beat                 ended event holds a half, which loses the        bench to fail with latency 200; record
+closed events of three, one and no seeds while a           48-cycle rate (75 to 95 cycles between the       *Release 1.5*
+four-seed event held a half, and the last two              events of the run ``workload``)
+left 187 and 188 cycles after their ends
+R22. The top's timing models carry no setup arc  serious   The models are written in the constraints' mode  Model arc check in ``make views``, whose pass
+on ``scan_in[39:0]`` or ``scan_en``, because               model, with ``scan_en`` free and no exception on the manifest requires;
+they are written from the flow's constraints,              the scan ports. A hand-off check requires a      ``scripts/model_arcs_test.sh`` in CI; record
+which leave those ports' setup out. A chip that            setup and a hold arc on every input that the     *Release 1.5*
+times the macro by its models never checks the 3           netlist reads
+ns shift budget
+================================================ ========= ================================================ ==============================================
