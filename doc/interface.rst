@@ -39,11 +39,30 @@ drop ``cl_valid`` or change the beat while ``cl_ready`` is low.
 Input stream
 ------------
 
+A beat holds at most one end-of-event word. The words of the next event may
+follow it in the same beat. Every stream that keeps to this meets the latency
+of *Abelia-SC specification*, section Latency. A beat with more end-of-event
+words is outside the interface: the block still handles every word of it in
+order, but it can close two events while a third holds an SRAM half, and the
+last of them then waits for two slots and can leave past 180 cycles.
+
+Each accepted beat goes into a two-entry skid buffer, and the input handles
+the beat at its head in segments, one a cycle. Each configuration word is a
+segment of its own, and the other words are cut after every end-of-event
+word. A beat of cluster words, or one whose end-of-event word is its last
+word, takes one cycle; ``[end, idle, idle, idle]`` and ``[cluster, end,
+cluster, idle]`` take two, and a beat of four configuration words takes four.
+When beats follow at once behind a beat of two or more segments, the skid
+buffer fills, and ``cl_ready`` is low for a cycle for each segment past the
+first.
+
 ``cl_ready`` is low in these cases, and high otherwise:
 
 * in reset, and until every register behind the port has left reset;
 * while the two-entry skid buffer is full;
-* while a configuration word waits (see Requests that meet);
+* while a configuration word waits, from the cycle after it becomes the next
+  word to be handled, so one beat can still be taken behind it (see Requests
+  that meet);
 * from the cycle after a beat with an end-of-event word is accepted, for as long
   as both SRAM halves hold events whose end-of-event word has been accepted.
 
@@ -88,8 +107,9 @@ write replaces the whole mask, so its data must keep the bits of the strips
 that stay masked, and data 0 unmasks every strip. The mask resets to 0. It
 holds for every cluster word after its configuration word in the stream, the
 later words of the same beat included, and for no word ahead of it. The write
-waits like every configuration write, holding ``cl_ready`` low until every
-earlier event has formed its seed beats (see Requests that meet). The sender
+waits like every configuration write until every earlier event has formed its
+seed beats, with ``cl_ready`` low from the cycle after it becomes the next
+word to be handled (see Requests that meet). The sender
 changes nothing else in its stream, since a masked cluster word is accepted
 like any other. For example, data 0x0081 masks strips 0 and 7, and data
 0xFF01 masks strip 0 alone.
@@ -190,14 +210,25 @@ A 33rd cluster in a strip                       Dropped, and sets ``dropped``. L
 End-of-event word and configuration word in     Words ahead of the configuration word, the end
 one beat                                        marker among them, are handled at once. The
                                                 configuration word waits.
-Configuration word during traffic               Waits, holding ``cl_ready`` low, until every
-                                                earlier event's pick phase has ended two cycles
-                                                ago (when a rank-15 seed beat would reach the
-                                                top's output register). Later events use the
-                                                new value; earlier ones never see it.
+Two end-of-event words in one beat              Outside the interface (Input stream). Every
+                                                word is still handled in order, but the last
+                                                event closed can wait for two slots and leave
+                                                past 180 cycles.
+Configuration word during traffic               Waits until every earlier event's pick phase
+                                                has ended two cycles ago (when a rank-15 seed
+                                                beat would reach the top's output register).
+                                                ``cl_ready`` is low from the cycle after a
+                                                waiting configuration word becomes the next
+                                                word to be handled, so one beat can still be
+                                                taken behind it. Later events use the new
+                                                value; earlier ones never see it. An event
+                                                counts as earlier when its end-of-event word
+                                                comes before the configuration word; an event
+                                                still open uses the new value.
 Two configuration words to one address          Written in stream order; the later one holds.
-Configuration word with an unlisted address     Ignored. Release 1.3's build counts 0x0A as
-                                                unlisted.
+Configuration word with an unlisted address     Waits like every configuration word, then
+                                                changes nothing. Release 1.3's build counts
+                                                0x0A as unlisted.
 Cluster word of a masked strip (release 1.4)    Taken at the input and handled in its segment
                                                 like any cluster word, and opens the event's
                                                 half. It is not written, does not count toward

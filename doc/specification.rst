@@ -217,8 +217,12 @@ bound width would make them live. Tests reach the nearest values: ``dphi`` of
 Input corner cases
 ------------------
 
-* A beat may hold several end-of-event words, and so may close up to four
-  events, empty ones included.
+* A beat holds at most one end-of-event word (*Abelia-SC interface*, Input
+  stream), so one beat closes at most one event. The words of the next event
+  may follow it in the beat, and an event may be empty. A beat with more
+  end-of-event words is still handled word by word and every event in it is
+  written and reported, but the events after its first end-of-event word can
+  wait for two slots (Latency).
 * Two words of one strip in the same beat collide even when an end-of-event or
   configuration word stands between them. The earlier one is written and the
   later one is dropped.
@@ -258,15 +262,23 @@ events are ready and the output buffer has room, so the core accepts one event
 every 48 cycles. An event without a seed has nothing to stream, so its slot ends
 after the 16 pick cycles and its half is released then.
 
-The input carries four words a cycle, so an event of ``n`` clusters needs
-``ceil((n + 1) / 4)`` cycles at the port, 65 for a full event of 256. Full events
-are therefore bound by the input at 65 cycles, inside the 84-cycle spacing at
+The input carries four words a beat and handles the beat at the head of its skid
+buffer in segments, one a cycle: each configuration word alone, and the other
+words cut after every end-of-event word (*Abelia-SC interface*, Input stream).
+At full rate the port therefore takes one cycle for each beat and one more for
+each segment past a beat's first. An event of ``n`` clusters in beats of its own
+needs ``ceil((n + 1) / 4)`` beats, and one cycle more when words follow its
+end-of-event word in its last beat. Eight full events of 256 clusters offered
+back to back, each with its end-of-event word in a beat ``[end, idle, idle,
+idle]``, are taken 66 cycles apart; when each event's words follow the previous
+event's in the same beats, they are taken 65 cycles apart. Full events are
+therefore bound by the input at 65 or 66 cycles, inside the 84-cycle spacing at
 which the chip's time slices deliver them, while the core's slot stays 48
 cycles. The 48-cycle rate is seen at the output for events of up to 176 clusters
 sent back to back, and for full events that have queued behind an ``sc_ready``
-stall. The testbench measures it as the spacing of the last words of
-consecutive sixteen-seed events, since with unequal seed counts the last words
-are 48 cycles plus the difference in seed counts apart.
+stall. The testbench measures it as the spacing of the last words of consecutive
+sixteen-seed events, since with unequal seed counts the last words are 48 cycles
+plus the difference in seed counts apart.
 
 SRAM halves
 -----------
@@ -351,15 +363,29 @@ Configuration during traffic
 
 The seed threshold, bin edges, eta window and road table are read while seeds
 are picked and their seed beats are formed. A configuration word therefore
-waits at the input, holding ``cl_ready`` low, until every earlier event's last
-seed beat has been loaded into the top's output register. The input counts an
-event as done two cycles after its pick phase ends, which is when a rank-15 seed
-beat would reach that register, so the wait can be up to 15 cycles longer than
-needed for events with fewer seeds. The write then goes through one register
-and takes effect at the next edge. The words before it
-in its beat, an end-of-event word among them, are handled at once, so a beat
-such as ``[cluster, end, configuration, idle]`` cannot deadlock. The words after
-it wait with it.
+waits at the input until every earlier event's last seed beat has been loaded
+into the top's output register. An event counts as earlier when its
+end-of-event word comes before the configuration word in the stream, so an
+event that is still open when the word arrives is picked under the new value.
+The input counts an event as done two cycles after its pick phase ends, which
+is when a rank-15 seed beat would reach that register, so the wait can be up
+to 15 cycles longer than needed for events with fewer seeds. The write then
+goes through one register and takes effect at the next edge. Every
+configuration word waits, and one to an unlisted address then changes
+nothing. The words before it in its beat, an end-of-event word among them,
+are handled at once, so a beat such as ``[cluster, end, configuration,
+idle]`` cannot deadlock. The words after it wait with it.
+
+``cl_ready`` goes low from the cycle after a waiting configuration word becomes
+the next word to be handled, so one beat can still be taken behind it. That
+beat waits in the skid buffer and is handled after the write, in stream
+order. For example, with ``sc_ready`` high, take ``[cluster, cluster, end,
+idle]`` in cycle ``t`` and ``[configuration 0x00 <- 20, idle, idle, idle]`` in
+``t + 1``. ``cl_ready`` is low in ``t + 2``, high in ``t + 3``, when a beat
+without an end-of-event word is taken, and low from ``t + 4`` until the wait ends: the configuration word is
+handled in ``t + 21``, after the event's pick phase, and ``cl_ready`` rises in
+``t + 23`` once the skid buffer has room. When the configuration beat finds
+the skid buffer empty, the extra beat is taken in the cycle right after it.
 
 *Release 1.4 (strip mask ECO build).* A mask write waits like every other
 configuration word, although the mask is read only while words are written.
@@ -383,6 +409,18 @@ end-of-event word has been accepted. Without this, short events would sit in the
 skid buffer behind two full halves, and the third would leave well after 180
 cycles (three three-cluster events in cycles 0, 1 and 2 gave 218).
 
+``cl_ready`` is a register, so it cannot see the beat that it lets in, and
+the rule acts only from the cycle after a beat. With one end-of-event word to a
+beat, as the interface requires, each accepted beat closes at most one event,
+so at most two ended events hold the halves and an event waits for one other
+slot at most. A beat that closed two events while a third held a half would
+leave the last of them waiting for two slots. Right after a sixteen-seed
+event, the beat ``[cluster, end, cluster, end]`` gives its second event 200
+cycles. A registered ``cl_ready`` could only prevent that by staying low
+whenever an ended event holds a half, which would take the next event's
+beats only after that slot and lose the 48-cycle rate, so the interface
+forbids the beat instead.
+
 *Release 1.4 (strip mask ECO build).* The mask changes how many seeds an event
 has, and with them the length of its slot and the output buffer words that it
 returns. An event with fewer seeds, or none, gives its half back sooner, so
@@ -398,18 +436,26 @@ Output buffer and back-pressure
 -------------------------------
 
 The output buffer holds 48 words: 47 entries and the ``sc_data`` port register.
-Before a pick phase starts, event control reserves sixteen words and waits while they are not free. Words that the
-event does not use are returned when its pick phase ends, and each word taken at
-the port returns one. The chain never
-stalls, so a stalled ``sc_ready`` first stops new pick phases, then fills the
-SRAM halves, then lowers ``cl_ready``, and no result is lost.
+Before a pick phase starts, event control reserves sixteen words and waits
+while they are not free. The words that the event does not use come back two
+cycles after its last pick cycle, and a reservation can use them from that
+cycle on. A word taken at the port comes back at the edge that takes it, and
+a reservation can use it in the next cycle. For example, with ``sc_ready``
+high, two sixteen-seed events, then an event without a seed, then a seeded
+event: the buffer is short of sixteen free words until the empty event's 15
+come back, so the last event's slot starts two cycles after the empty event's
+last pick cycle rather than right after it. The chain never stalls, so a
+stalled ``sc_ready`` first stops new pick phases, then fills the SRAM halves,
+then lowers ``cl_ready``, and no result is lost.
 
 Latency
 -------
 
 Latency runs from the cycle in which the end-of-event word is accepted to the
-cycle in which the event's last supercluster word is accepted, with ``sc_ready``
-high. It must not exceed 180 cycles.
+cycle in which the event's last supercluster word is accepted. It must not
+exceed 180 cycles with ``sc_ready`` high from two cycles before the
+end-of-event word is accepted until the event's last word is taken, for every
+stream that keeps to one end-of-event word a beat.
 
 ====================================================== ======
 Step                                                   Cycles
@@ -424,6 +470,15 @@ collector register, divider (11 stages), rounding       13
 output buffer write and read, output register            2
 total                                                  171
 ====================================================== ======
+
+The first row is the rest of one slot, because at most one ended event is
+ahead (Input admission). The condition on ``sc_ready`` matters after a stall.
+An event whose end-of-event word is taken in the cycle in which ``sc_ready``
+rises, with three sixteen-seed events in the output buffer and a fourth in
+the other half, leaves 182 cycles later: 16 cycles to free room for the
+fourth event's reservation, that event's slot, then its own. With
+``sc_ready`` high for two cycles before its end-of-event word, it leaves 180
+cycles later.
 
 A four-cycle hop would add 16 cycles and break the allotment, so the hop stays
 at three. With ``L`` lanes the total is about ``2 ceil(256 / L) + 107``: 181 at
