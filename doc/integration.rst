@@ -134,6 +134,14 @@ Interface                              What the chip must meet
 ``scan_out`` out                       shift mode: 3 ns budget on the chip's side
 ====================================== ==================================================
 
+The timing models carry a check of each of these budgets: a setup and a hold
+arc to ``clk`` on every input that the macro reads, and a clock-to-output arc
+on every output, the scan ports included. Only the reserved bits of the
+cluster words (bits 40 to 63 of each word, 96 inputs) are read by nothing and
+have no arc. The setup arcs of ``scan_in`` and ``scan_en`` stand in the
+models whatever the mode. In functional mode, where ``scan_en`` is low, the
+chip leaves the setup of the scan ports out, as ``abelia_sc_func.sdc`` does.
+
 The hand-off SDC of each mode (``abelia_sc_func.sdc``, ``abelia_sc_shift.sdc``)
 writes these budgets out in plain SDC, with the reference arrival as a figure
 for each corner. Set ``abelia_sc_corner`` to SS, TT or FF before reading it (SS
@@ -340,7 +348,12 @@ View                                    Content
 
 The timing models are written one corner a session, from the constraints
 without the driving cell, since the model would otherwise count the port's
-driver into every arc.
+driver into every arc. They are written in the constraints' mode ``model``,
+the functional clock with ``scan_en`` free and no exception on the scan
+ports, so that every budget of Port budgets has its arcs. ``make views``
+checks each of the six models of both levels for a setup and a hold arc on
+every input that the level's netlist reads and a clock-to-output arc on every
+output, and the manifest requires that check to pass.
 
 Timing at the top rests on the tile's Liberty views and on the SRAM's
 typical-only view (with twice the derate), so the top's slacks are estimates.

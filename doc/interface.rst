@@ -7,9 +7,10 @@ cycle, and what happens wherever two requests meet on one resource. Word formats
 configuration registers and the algorithm are in *Abelia-SC specification*,
 sections Words, Configuration registers and Algorithm.
 
-This describes release 1.4, the strip mask ECO build, whose ports are those of
-release 1.3. Its one addition, the strip mask register at 0x0A, carries the
-note *Release 1.4 (strip mask ECO build)* wherever it changes what is seen.
+This describes release 1.5, whose block is release 1.4's strip mask ECO build,
+with the ports of release 1.3. Its one addition, the strip mask register at
+0x0A, carries the note *Release 1.4 (strip mask ECO build)* wherever it
+changes what is seen. The rules of the input stream hold for both builds.
 
 Top ports
 =========

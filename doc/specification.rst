@@ -23,8 +23,10 @@ configuration register, the strip mask at address 0x0A, to release 1.3's
 routed top, and leaves the tile and every other function as they were. The
 parts that differ from release 1.3 carry the note *Release 1.4 (strip mask
 ECO build)*. Release 1.3's build has no register at 0x0A and ignores writes
-to it, as it does at every unlisted address. Figures quoted from runs in this
-document are those of release 1.3's build.
+to it, as it does at every unlisted address. Release 1.5 is the same build,
+with the input held to one end-of-event word a beat, which holds for release
+1.3's build too. Figures quoted from runs in this document are those of
+release 1.3's build.
 
 Operation
 =========
