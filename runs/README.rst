@@ -130,6 +130,9 @@ views, ECO working build    77e5de3   MANIFEST FAIL                             
 1.4 clean make signoff      86ecfbf   PASS x2, ECO 30  +16.4 ps  0      +3.6 ps   0         0        65 min; ECO record bar fails
 release run, ECO            0d614ef   SIGNOFF PASS     +16.4 ps  0      +5.1 ps   0         0        ``--release``, 31 checks
 views and hand-off, ECO     da8e58a   all pass         +16.4 ps         +5.1 ps                      9 runs, manifest pass
+1.4 build, this machine     c42b1cf   GDS                                                            reference; sign-off stopped
+strict admission, RTL       scratch   BENCH FAIL                                                     workload 77-cycle interval
+1.5 clean make signoff      f2f33c4   PASS x3          +16.4 ps  0      +3.6 ps   0         0        --release; layouts equal c42b1cf
 =========================== ========= ================ ========= ====== ========= ========= ======== =======================
 
 The rows at 8bf1016 are the clock-plan trials of release 1.3, run on the
@@ -187,3 +190,6 @@ Records
   ``make signoff`` run that it rests on
 * ``release_1_4.rst``: the strip mask ECO on release 1.3's top, its stage,
   the attempts that shaped it and the clean run of release 1.4
+* ``release_1_5.rst``: one end-of-event word a beat, with the strict
+  admission rule that was tried, the timing models' missing arcs and the
+  clean run of release 1.5
