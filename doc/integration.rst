@@ -9,7 +9,8 @@ to place, connect, clock, time, power and test it. Port behaviour is in
 figure here comes from the clean build and sign-off run of release 1.3 at
 commit 9a219cc, in the run record *Release 1.3*. Release 1.4, the strip mask
 ECO build, keeps the macro's ports and pins and is covered in its own section
-at the end.
+at the end, and so is release 1.5, which is that build with the input held
+to one end-of-event word a beat and timing models that carry every arc.
 
 Outline and pins
 ================
@@ -416,3 +417,28 @@ release 1.3's (378.9 ps at SS, skew 75.2 ps). These figures come from the
 clean run at commit 86ecfbf and its hand-off (run record *Release 1.4:
 strip mask ECO*). The other figures of this note are release 1.3's and hold
 for the ECO build too, the tile's all of them.
+
+Release 1.5
+===========
+
+Release 1.5 is release 1.4's macro, with the same layout, pins and views
+but the timing models. The chip needs two changes:
+
+* The clustering partition puts at most one end-of-event word into a beat
+  (*Abelia-SC interface*, Input stream). The words of the next event may
+  follow it in the same beat. A beat with more is still handled in order,
+  but the events after its first end-of-event word can leave past the
+  180-cycle allotment.
+* The timing models now carry the setup arcs of ``scan_in`` and
+  ``scan_en`` (see Port budgets). In functional mode the chip leaves the
+  scan ports' setup out, as ``abelia_sc_func.sdc`` does, and in shift mode
+  it times them against the 3 ns budget.
+
+Both hand-off folders, ``build/handoff`` and ``build/handoff_strip_mask``,
+were written again by ``make views`` and ``make views-strip-mask`` from the
+build of release 1.5's clean run at commit f2f33c4 (run record *Release
+1.5*), whose layouts are release 1.4's. In the ECO build's hand-off, the LEF
+and netlist are the files that release 1.4's hand-off script writes from the
+same database, and every timing group of release 1.4's models stands
+unchanged in release 1.5's, which add the setup arcs of ``scan_en`` and the
+40 scan inputs.

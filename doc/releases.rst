@@ -2,6 +2,36 @@
 Abelia-SC releases
 ==================
 
+Release 1.5
+===========
+
+Release 1.5 is release 1.4's build, rebuilt from scratch, with the input
+held to one end-of-event word a beat and timing models that carry every
+arc. It changes neither the RTL nor the layout: one clean ``make signoff``
+with sign-off's release bars at commit f2f33c4 rebuilt every netlist, DEF
+and GDS of release 1.4's last commit c42b1cf byte for byte (the GDS but its
+date records) and passed at every level, recorded in the run record
+*Release 1.5*. Release 1.4 is the build of commit c42b1cf; to rebuild it,
+check out that commit into a fresh clone, link ``build/`` to an empty folder
+and run ``make signoff``.
+
+Changes
+-------
+
+* A beat carries at most one end-of-event word (*Abelia-SC interface*, Input
+  stream), since a beat that closed two events while a third held an SRAM
+  half left the last waiting for two slots (design review R21). The ECO
+  copy's ``mask`` run ends with two parts that keep to the rule, and the
+  case ``two_ends_one_beat`` breaks it and must fail the bench in CI.
+* The constraints have a mode ``model``, in which ``make views`` writes the
+  top's timing models, so that they carry the setup arcs of ``scan_in`` and
+  ``scan_en``; ``make views`` checks the arcs of every model (R22).
+* The specification and interface say how the input handles a beat, when
+  ``cl_ready`` falls behind a waiting configuration word, which events are
+  earlier than a configuration word, that a word to an unlisted address
+  waits, when the output buffer's words come back, and the ``sc_ready``
+  condition of the latency bound.
+
 Release 1.4
 ===========
 

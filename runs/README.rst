@@ -133,6 +133,7 @@ views and hand-off, ECO     da8e58a   all pass         +16.4 ps         +5.1 ps 
 1.4 build, this machine     c42b1cf   GDS                                                            reference; sign-off stopped
 strict admission, RTL       scratch   BENCH FAIL                                                     workload 77-cycle interval
 1.5 clean make signoff      f2f33c4   PASS x3          +16.4 ps  0      +3.6 ps   0         0        --release; layouts equal c42b1cf
+views and hand-off, 1.5     f2f33c4   all pass         +16.4 ps         +5.1 ps                      models' arcs pass; 9 runs x2
 =========================== ========= ================ ========= ====== ========= ========= ======== =======================
 
 The rows at 8bf1016 are the clock-plan trials of release 1.3, run on the

@@ -102,9 +102,13 @@ The constraints now have a mode ``model``: the functional clock and budgets,
 ``scan_en`` free and no exception on the scan ports. The modes that the flow
 and sign-off read are unchanged: ``write_sdc`` after reading the constraints
 before and after the change gives the same 2,005 lines in modes flow and
-func and 1,923 in shift. Written in mode model, the slow model has setup
-arcs of about 1.0 to 1.1 ns on ``scan_en`` and -0.16 to +0.08 ns on the scan
-inputs, against the 10 ns shift clock and its 3 ns budget.
+func and 1,923 in shift. Written in mode model, the ECO build's slow model
+asks ``scan_en`` to be set up 979 to 1,090 ps before the clock pin's edge,
+and the scan inputs -161 to +75 ps, against the 10 ns shift clock and its
+3 ns budget. At each corner every timing group of the models that release
+1.4's script writes from the same database (583) stands unchanged in the new
+model, which adds the 41 setup arcs, and the LEF and netlist are the same
+files.
 
 Clean run
 ---------
@@ -140,3 +144,18 @@ IR drop, VSS                      1.57%
 Mutants caught, all / control     96.7% / 85%
 Bench, worst latency and interval 167 / 48 cycles
 ================================= =========================
+
+Hand-off
+--------
+
+On the clean run's build, ``make views`` and ``make views-strip-mask``
+(03:23 to 03:36 UTC) wrote both hand-offs, and ``make handoff-timing`` and
+``make handoff-timing-strip-mask`` (03:36 to 03:52) timed them::
+
+   MODEL ARCS PASS (6 models)      (each hand-off; top: 204 inputs, 106 outputs, clock clk, 96 inputs unread)
+   MANIFEST PASS                   (each hand-off)
+   PASS func, shift and func_888p8 at SS, TT and FF   (9 of 9, each hand-off)
+   setup +105.160 ps  sc_ready to u_output_buffer.sc_data[51]$_SDFFE_PP0P_/D   (ECO build, 888.8 ps at SS)
+
+Setup at the chip's 888.8 ps is +105.9 ps at SS for release 1.3's top and
++105.2 ps for the ECO build, as in release 1.4.

@@ -9,6 +9,63 @@ phi. It runs at 1.125 GHz and is built on ASAP7 as a 1.25 GHz grade, with sixtee
 
 ![Routed top level: the west column with the SRAMs and the top's logic, and two rows of eight tiles](doc/pictures/abelia_sc_routed.png)
 
+## Release 1.5: one end-of-event word a beat, and timing models with every arc
+
+Release 1.5 is release 1.4's build, rebuilt from scratch, with two
+corrections that change neither the RTL nor the layout
+([runs/release_1_5.rst](runs/release_1_5.rst)):
+
+- The input takes at most one end-of-event word a beat (*Abelia-SC
+  interface*, Input stream). A beat that closed two events while a third
+  held an SRAM half left the last of them waiting for two slots: right after
+  a sixteen-seed event, `[cluster, end, cluster, end]` gave its second event
+  200 cycles, past the 180-cycle allotment. `cl_ready` is a register and
+  cannot see the beat that it takes, and the only admission rule that stops
+  such a beat holds `cl_ready` low while an ended event holds a half, which
+  put the events of the run `workload` 75 to 95 cycles apart instead of 48.
+  With one end-of-event word a beat, an event waits for one other slot at
+  most and the specification's latency table holds. The ECO copy's `mask`
+  run ends with two parts that offer end markers one a beat behind an ended
+  event (worst latency 154), and CI requires the bench to fail the same
+  events with their end markers in one beat (`two_ends_one_beat`, latency
+  200). The case is a patch to the copy (`eco/strip_mask/two_ends.patch`),
+  since the frozen bench stays as it is and the ECO bench already has
+  sign-off's most of twelve runs.
+- The top's timing models carry the setup arcs of `scan_in` and `scan_en`.
+  They were written from the flow's constraints, which leave the scan
+  ports' setup out, so a chip that timed the macro by them never checked the
+  3 ns shift budget. They are now written in the constraints' mode `model`
+  (`scan_en` free, no exception on the scan ports), and `make views` checks
+  every model of both levels for a setup and a hold arc on each input that
+  the netlist reads and a clock-to-output arc on each output
+  (`scripts/model_arcs.py`). On models written by release 1.4's script the
+  check fails on 41 inputs of each top model (`scan_en` and the 40 scan
+  inputs without a setup arc); on release 1.5's it passes.
+
+The specification and interface also say how the input handles a beat in
+segments (66 cycles between full events that each end in a beat of their
+own, 65 when packed), that `cl_ready` falls only from the cycle after a
+waiting configuration word becomes the next to be handled, which events are
+earlier than a configuration word, that a word to an unlisted address
+waits too, when the output buffer's words come back, and the `sc_ready`
+condition of the latency bound.
+
+Left as they are in release 1.5: the frozen run `short` still sends beats
+with two to four end-of-event words, which the interface now forbids, and
+the bench still holds them to 180 cycles (167); no slot shorter than 48
+cycles for small events was tried, since the slot is the architecture's;
+the functional hand-off SDC keeps the scan ports' setup out, so in
+functional mode a chip that times the macro by its models must do the same
+(*Abelia-SC integration notes*, Port budgets).
+
+| Target | Required | Release 1.5 | Check |
+|---|---|---|---|
+| Sign-off | SIGNOFF PASS at every level, release bars | tile 28 checks, release 1.3's top 30, the ECO build 31 | `make signoff SIGNOFF_ARGS=--release` |
+| Layout | release 1.4's | every netlist, DEF and GDS of release 1.4's last commit c42b1cf, byte for byte (GDS but its date records) | SHA-256; `scripts/gds_digest.py` |
+| Latency | 180 cycles for every stream of one end-of-event word a beat | 156 at most; 167 in the run `short`, whose beats with several end words are outside the interface | testbench, per run |
+| Two end words in one beat | a failing case | `two_ends_one_beat`: BENCH FAIL, latency 200 | CI step `two_ends_one_beat_fails` |
+| Timing models | setup and hold arcs on every read input, clock-to-output arcs on every output | 6 models pass (top: 204 inputs, 106 outputs, 96 reserved inputs unread) | `make views`, manifest |
+
 ## Release 1.4: the strip mask ECO
 
 Release 1.4 adds a strip mask to the top: a configuration register at
@@ -89,7 +146,7 @@ commit 4334c57 ([runs/release_1_2.rst](runs/release_1_2.rst)).
 | Chain budgets | tile inputs no earlier than 35 ps, tile outputs no earlier than 32 ps plus 8 ps of uncertainty, the inputs that the top drives no earlier than 35 ps after the receiving tile's mean | met at both levels; the earliest chain input arrives 54.2 ps after its tile's mean at FF, 61.6 ps for those that the top drives | sign-off `slack` of each level; flat timing |
 | Port budgets | 400 ps in, 355 ps out, from the mean arrival; half the period at the tile | met against the mean of the top's registers (sign-off) and of every flop (flat) | sign-off `sdc`, `slack` |
 | Throughput | one event per 48 cycles | 48 cycles | testbench, `FIGURE interval_cycles` |
-| Latency | 180 cycles at most | 167 cycles, worst over all runs | testbench, `FIGURE latency_cycles` |
+| Latency | 180 cycles at most, with one end-of-event word a beat | 167 cycles, worst over all runs, in the run `short`, whose beats with several end-of-event words are outside the interface; 156 over the other runs (release 1.5's bench) | testbench, `FIGURE latency_cycles` |
 | Tile hop | 4 cycles at most | 3 cycles | specification, testbench |
 | Tile outline | aspect 1:2.5, 58% utilization, M1 to M5, 2,950 um2 at most | 34.29 x 85.86 um, 2,944 um2 (2.50), 58% at the floorplan, 63.2% after repair (63.2%) | floorplan check, sign-off `goals` |
 | Top outline | 83,000 um2 at most | 443.0 x 186.3 um, 82,534 um2 | sign-off `goals` |
@@ -110,24 +167,30 @@ Floorplan). Nothing was padded.
 
 ## Status
 
-This is release 1.4 ([doc/releases.rst](doc/releases.rst)), the strip mask
-ECO build on release 1.3's top, whose figures come from the clean run at
-commit 86ecfbf in the table above. That run gave SIGNOFF PASS with the
-release bars for the tile (28 checks) and release 1.3's top (30 checks). The
-ECO build passed every check of its configuration there, DRC, LVS and the
-equivalence with the patched synthesis among them, but one release bar:
-`runs/signoff.csv` lacked its goal figure `energy_per_cycle_pj`. With its
+This is release 1.5 ([doc/releases.rst](doc/releases.rst)), the strip mask
+ECO build of release 1.4 on release 1.3's top, held to one end-of-event
+word a beat and handed off with timing models that carry every arc. One
+clean run of `make signoff SIGNOFF_ARGS=--release` at commit f2f33c4 gave
+SIGNOFF PASS with the release bars for the tile (28 checks), release 1.3's
+top (30 checks) and the ECO build (31 checks), and every project check and
+both censuses passed ([runs/release_1_5.rst](runs/release_1_5.rst), Clean
+run). Its figures are release 1.4's, which the sections below give: that
+run rebuilt every database byte for byte as a build of release 1.4's last
+commit. `make views` and `make views-strip-mask` wrote both hand-offs from
+its build with their manifests and model checks passing, and
+`make handoff-timing` and `make handoff-timing-strip-mask` passed all nine
+runs each.
+
+Release 1.4's figures come from its clean run at commit 86ecfbf and its
+release run at 0d614ef ([runs/release_1_4.rst](runs/release_1_4.rst)). That
+run gave SIGNOFF PASS with the release bars for the tile and release 1.3's
+top, and the ECO build passed every check but the release bar `record`,
+since `runs/signoff.csv` lacked its figure `energy_per_cycle_pj`; with its
 rows recorded again from that build (commit 0d614ef), sign-off's release run
-of the ECO on the same build gave SIGNOFF PASS with 31 checks. The ECO's checks
-(the scan shift through all 40 chains, the four-state reset simulation on
-the patched RTL, flat timing at SS and FF, the SLVT share and the IR split)
-and its hold-buffer census pass, and so do release 1.3's. The hand-off of
-the ECO build is in its own folder beside release 1.3's
-([integration notes](doc/integration.rst), Release 1.4). `make views-strip-mask` wrote it
-from the clean run's build against the ECO's release run (manifest PASS),
-and `make handoff-timing-strip-mask` passed all nine runs (three modes at SS,
-TT and FF), matching sign-off's slacks: setup +16.4 ps at SS and +105.2 ps
-at the chip's 888.8 ps, hold +5.1 ps at FF.
+of the ECO gave SIGNOFF PASS with 31 checks. The hand-off of the ECO build
+is in its own folder beside release 1.3's ([integration
+notes](doc/integration.rst), Release 1.4), with setup +16.4 ps at SS and
++105.2 ps at the chip's 888.8 ps, hold +5.1 ps at FF.
 
 Release 1.3, the base that the ECO is built on, is described below as it
 was released; its figures come from its clean run at commit 9a219cc and were
@@ -221,7 +284,7 @@ steps each one runs are listed in [tools/README.rst](tools/README.rst).
 | `make signoff` | every level from RTL to GDS with the top's ECO stage and the strip mask ECO, the sign-off of the tile, release 1.3's top and the ECO build with every check, the floorplan check, the project's own checks of both top builds and their hold-buffer census; it fails at the end if any of them failed |
 | `make hold-census` | the hold buffers of both routed netlists by class |
 | `make boundary-slack` | setup and hold on both sides of the top's SRAM, input-port and chain-driver boundaries, with the clock arrivals on each side |
-| `make views` | the hand-off views in `build/handoff`, with a manifest |
+| `make views` | the hand-off views in `build/handoff`, with a manifest and the check of the timing models' arcs |
 | `make handoff-timing` | the hand-off SDC of each mode against sign-off's slacks at SS, TT and FF, then the functional SDC at the chip's 888.8 ps against the 800 ps functional runs |
 | `make top-eco` | the top's ECO stage on its routed layout, which sign-off judges |
 | `make strip-mask-copy` | the patched copy of the RTL, model and testbench in `build/strip_mask/src` |
@@ -241,7 +304,7 @@ steps each one runs are listed in [tools/README.rst](tools/README.rst).
 | `model/`, `tests/cases/`, `tb/` | the reference model, the cases it generates and the self-checking testbench |
 | `constraints/` | the constraints of each level, by mode |
 | `flow/` | floorplan, pins, power grid, scan (swap, stitch, and restitch by clock leaf), clock tree, routing and ECO scripts of each level |
-| `eco/` | the strip mask ECO: the RTL, model and test patches, the ECO's design file and its make rules |
+| `eco/` | the strip mask ECO: the RTL, model and test patches, release 1.5's patch of the copy's bench (`two_ends.patch`), the ECO's design file and its make rules |
 | `scripts/` | the project's own checks (floorplan targets, scan shift, flat timing, SLVT share, IR split), the hold-buffer census and the hand-off SDC and manifest |
 | `signoff/` | the sign-off configuration of each level, the specification's limits and the pending list |
 | `runs/` | the run table, records of the runs that decided something, and `signoff.csv` |
