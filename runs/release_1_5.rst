@@ -159,3 +159,8 @@ On the clean run's build, ``make views`` and ``make views-strip-mask``
 
 Setup at the chip's 888.8 ps is +105.9 ps at SS for release 1.3's top and
 +105.2 ps for the ECO build, as in release 1.4.
+
+``make doc-picture`` on the same build drew the three pictures of
+``doc/pictures`` again. They equal the committed ones pixel for pixel
+(``compare -metric AE`` gives 0 differing pixels for each) and differ only
+in their PNG date records, so the committed files stay.

@@ -58,13 +58,21 @@ the functional hand-off SDC keeps the scan ports' setup out, so in
 functional mode a chip that times the macro by its models must do the same
 (*Abelia-SC integration notes*, Port budgets).
 
+Every figure in this table comes from the clean run at commit f2f33c4 and
+the hand-off written from its build ([runs/release_1_5.rst](runs/release_1_5.rst),
+sections Clean run and Hand-off), but the failing case's, which CI checks at every
+commit. Nothing of release 1.5 is open: `signoff/pending` holds no row, and no
+check fails.
+
 | Target | Required | Release 1.5 | Check |
 |---|---|---|---|
 | Sign-off | SIGNOFF PASS at every level, release bars | tile 28 checks, release 1.3's top 30, the ECO build 31 | `make signoff SIGNOFF_ARGS=--release` |
 | Layout | release 1.4's | every netlist, DEF and GDS of release 1.4's last commit c42b1cf, byte for byte (GDS but its date records) | SHA-256; `scripts/gds_digest.py` |
-| Latency | 180 cycles for every stream of one end-of-event word a beat | 156 at most; 167 in the run `short`, whose beats with several end words are outside the interface | testbench, per run |
+| Latency | 180 cycles for every stream of one end-of-event word a beat | 156 at most (`mask_reset`); 167 in the run `short`, whose beats with several end words are outside the interface | sign-off `bench` of the ECO build, per run |
 | Two end words in one beat | a failing case | `two_ends_one_beat`: BENCH FAIL, latency 200 | CI step `two_ends_one_beat_fails` |
-| Timing models | setup and hold arcs on every read input, clock-to-output arcs on every output | 6 models pass (top: 204 inputs, 106 outputs, 96 reserved inputs unread) | `make views`, manifest |
+| Timing models | setup and hold arcs on every read input, clock-to-output arcs on every output | 6 models pass in each hand-off (top: 204 inputs, 106 outputs, 96 reserved inputs unread); release 1.4's script fails 41 inputs of each top model | `make views`, manifest |
+| Hand-off timing | sign-off's slacks, +88.8 ps at 888.8 ps | 9 of 9 runs in each hand-off; ECO build +105.2 ps at SS at 888.8 ps | `make handoff-timing`, `make handoff-timing-strip-mask` |
+| Pictures | of the signed-off layouts | `make doc-picture` on the clean run's build gives the committed pictures pixel for pixel | ImageMagick `compare` |
 
 ## Release 1.4: the strip mask ECO
 
