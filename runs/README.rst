@@ -132,6 +132,7 @@ release run, ECO            0d614ef   SIGNOFF PASS     +16.4 ps  0      +5.1 ps 
 views and hand-off, ECO     da8e58a   all pass         +16.4 ps         +5.1 ps                      9 runs, manifest pass
 1.4 build, this machine     c42b1cf   GDS                                                            reference; sign-off stopped
 strict admission, RTL       scratch   BENCH FAIL                                                     workload 77-cycle interval
+models, 1.4 hand-off script c42b1cf   MODEL ARCS FAIL                                                41 scan inputs each top model
 1.5 clean make signoff      f2f33c4   PASS x3          +16.4 ps  0      +3.6 ps   0         0        --release; layouts equal c42b1cf
 views and hand-off, 1.5     f2f33c4   all pass         +16.4 ps         +5.1 ps                      models' arcs pass; 9 runs x2
 =========================== ========= ================ ========= ====== ========= ========= ======== =======================
