@@ -438,15 +438,16 @@ Output buffer and back-pressure
 -------------------------------
 
 The output buffer holds 48 words: 47 entries and the ``sc_data`` port register.
-Before a pick phase starts, event control reserves sixteen words and waits
-while they are not free. The words that the event does not use come back two
-cycles after its last pick cycle, and a reservation can use them from that
-cycle on. A word taken at the port comes back at the edge that takes it, and
-a reservation can use it in the next cycle. For example, with ``sc_ready``
-high, two sixteen-seed events, then an event without a seed, then a seeded
-event: the buffer is short of sixteen free words until the empty event's 15
-come back, so the last event's slot starts two cycles after the empty event's
-last pick cycle rather than right after it. The chain never stalls, so a
+Before a pick phase starts, event control reserves sixteen words in the cycle
+before its first pick cycle, and waits while they are not free. The words
+that the event does not use come back two cycles after its last pick cycle,
+and a reservation can use them from that cycle on. A word taken at the port
+comes back at the edge that takes it, and a reservation can use it in the
+next cycle. For example, with ``sc_ready`` high, two sixteen-seed events,
+then an event without a seed, then a seeded event: the buffer is short of
+sixteen free words until the empty event's 15 come back, so the last event's
+slot starts in the third cycle after the empty event's last pick cycle, two
+cycles later than with room in the buffer. The chain never stalls, so a
 stalled ``sc_ready`` first stops new pick phases, then fills the SRAM halves,
 then lowers ``cl_ready``, and no result is lost.
 
