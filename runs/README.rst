@@ -135,6 +135,7 @@ strict admission, RTL       scratch   BENCH FAIL                                
 models, 1.4 hand-off script c42b1cf   MODEL ARCS FAIL                                                41 scan inputs each top model
 1.5 clean make signoff      f2f33c4   PASS x3          +16.4 ps  0      +3.6 ps   0         0        --release; layouts equal c42b1cf
 views and hand-off, 1.5     f2f33c4   all pass         +16.4 ps         +5.1 ps                      models' arcs pass; 9 runs x2
+output buffer example       41a6c26   BENCH PASS                                                     trace copy; slot at L + 3, 66 cycles
 =========================== ========= ================ ========= ====== ========= ========= ======== =======================
 
 The rows at 8bf1016 are the clock-plan trials of release 1.3, run on the
@@ -193,5 +194,5 @@ Records
 * ``release_1_4.rst``: the strip mask ECO on release 1.3's top, its stage,
   the attempts that shaped it and the clean run of release 1.4
 * ``release_1_5.rst``: one end-of-event word a beat, with the strict
-  admission rule that was tried, the timing models' missing arcs and the
-  clean run of release 1.5
+  admission rule that was tried, the timing models' missing arcs, the
+  clean run of release 1.5 and the trace of the output buffer example

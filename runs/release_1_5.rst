@@ -164,3 +164,24 @@ Setup at the chip's 888.8 ps is +105.9 ps at SS for release 1.3's top and
 ``doc/pictures`` again. They equal the committed ones pixel for pixel
 (``compare -metric AE`` gives 0 differing pixels for each) and differ only
 in their PNG date records, so the committed files stay.
+
+Output buffer example
+---------------------
+
+The Output buffer section's example, and the cycle of the reservation that
+it rests on, were checked on the frozen RTL at 41a6c26 with a trace copy of
+the bench (not committed: the trace lines print ``slot_start``, the slot
+cycle and the credits of event control, and the cycle of each event's last
+word). The case was two one-beat sixteen-seed events, an event without a
+seed and a sixteen-seed event, with ``sc_ready`` high::
+
+   cycle 129  slot cycle 15 of the empty event   credits  9   (its last pick cycle, L)
+   cycle 131  slot_start                         credits 26   (reservation, L + 2)
+   cycle 132  slot cycle 0 of the fourth event   credits 11   (first pick cycle, L + 3)
+   last words: second event cycle 184, fourth event cycle 250 (66 cycles)
+   BENCH PASS
+
+The reservation is made in the cycle before the first pick cycle, and the
+fourth event's slot starts in the third cycle after the empty event's last
+pick cycle, as the section now states. The issue's stall count (pairs of
+seeded events after random ``sc_ready`` stalls) was not run again.
